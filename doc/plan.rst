@@ -1,0 +1,382 @@
+seymouria-fte plan
+==================
+
+The engine turns each camera column of an inline reflectometer (512 samples
+of 16 bits) into a film thickness. The top resamples the column to uniform
+wavenumber, transforms it to find the dominant fringe, and refines the peak
+into a starting thickness. It then hands the resampled column and the start
+value to one of four identical fit lanes, which run Gauss-Newton on the
+thickness and return a 64-bit result. The design has two levels: ``fte_lane``,
+hardened once and placed four times as ``u_lane0`` to ``u_lane3``, and
+``fte_top``, which holds the spine logic, its three SRAMs and the lanes.
+Ports, registers and packets are specified in the interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``fte_spec_in``
+     - top
+     - port register, two-entry skid buffer, column framing and padding
+   * - ``fte_resampler``
+     - top
+     - streaming linear interpolation, one output a cycle
+   * - ``fte_xform``
+     - top
+     - 256-point complex transform in four radix-4 passes, real split, power
+   * - ``fte_peak``
+     - top
+     - peak search over the recipe's bins, three-point refinement, start value
+   * - ``fte_dispatch``
+     - top
+     - lane credits, lane choice, samples and start transfer to the lane
+   * - ``fte_collect``
+     - top
+     - lane results back in column order onto ``res_*``
+   * - ``fte_ring_node``
+     - top
+     - ring packets on ``ring_clk``, request and acknowledge bridge into the core
+   * - ``fte_regs``
+     - top
+     - registers, access rules, table access, lane configuration bus
+   * - ``fte_tap``
+     - top
+     - IEEE 1149.1 TAP on ``tck``
+   * - ``fte_mbist``
+     - both
+     - March C- controller for all memories of its level in parallel
+   * - ``fte_lane_in``
+     - lane
+     - lane input registers, buffer fill, start queue, credits
+   * - ``fte_lane_fit``
+     - lane
+     - phase, trig lookup, residual, Jacobian, 40-bit accumulators
+   * - ``fte_lane_div``
+     - lane
+     - serial divider for the step
+   * - ``fte_lane_ctrl``
+     - lane
+     - iterations, convergence, limits, result register and handshake
+   * - ``fte_lane_cfg``
+     - lane
+     - lane registers and table writes from the configuration bus
+
+Shared wrappers: ``fte_sram_512x32``, ``fte_sram_256x64``, ``fte_sram_512x64``,
+``fte_sram_256x32`` and ``fte_sram_512x16`` (one per macro geometry),
+``fte_clock_gate``, ``fte_clock_mux``, ``fte_sync`` and ``fte_reset_sync``.
+
+Data flow
+---------
+
+A column enters at ``fte_spec_in``. A column is started only once
+``fte_dispatch`` holds a credit for some lane buffer. The resampler then makes
+one output sample for each of the 512 table entries and writes it, in the same
+cycle, to the lane buffer (over ``in_wr_*``) and into transform memory 0 or 1,
+four samples to a 64-bit word. The transform overwrites its memory, so the
+lane's copy is the only one kept. Four passes ping-pong between the two
+memories and leave the result in the memory where the column started. The real
+split and the peak search read that memory while the next column loads into
+the other one. The start value and tag follow on ``in_start_*``. The lane fits
+the column and returns its result, and ``fte_collect`` releases the results
+in column order.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned. ``x >>> n`` is an
+arithmetic shift right (rounding toward minus infinity). ``sat_n(x)`` clamps
+x to the range of an n-bit signed number. ``trunc(a / b)`` rounds toward zero.
+The reference model computes exactly this, bit for bit.
+
+Column framing
+~~~~~~~~~~~~~~
+
+The samples of a column are s[0] to s[511]. Samples missing after an early
+``spec_last`` are 0.
+
+Resampling
+~~~~~~~~~~
+
+For output k = 0 to 511, with table entry k holding ``INDEX`` and ``FRAC``:
+
+* i[k] = max(``INDEX``\ [k], i[k-1]), with i[-1] = 0. If ``INDEX``\ [k] <
+  i[k-1], the column is flagged ``TABLE_ORDER``.
+* lo = s[i], hi = s[i+1], or hi = s[511] when i = 511.
+* y[k] = lo + ((``FRAC`` * (hi - lo)) >>> 16), where hi - lo is 17 bits and
+  the product 33 bits. y[k] always fits 16 bits.
+
+Because indices never decrease, output k can be made as soon as sample i+1
+has arrived, so the unit needs no column memory. Output k goes to the lane
+buffer as sample k and to the transform memory as x[k].
+
+Transform
+~~~~~~~~~
+
+The 512 real samples form 256 complex values z[n] = x[2n] + j x[2n+1], each
+part 16 bits. Transform memory word w holds x[4w] in bits 15:0, x[4w+1] in
+31:16, x[4w+2] in 47:32 and x[4w+3] in 63:48, that is z[2w] and z[2w+1].
+
+Twiddles. For e = 0 to 255, W(e) = (C(e), S(e)) with
+C(e) = floor(16384 cos(2 pi e / 256) + 0.5) and
+S(e) = floor(-16384 sin(2 pi e / 256) + 0.5). For the split, V(k) uses
+2 pi k / 512 in the same way, for k = 0 to 255, so W(e) = V(2e).
+
+Complex multiply by a twiddle (c, s):
+re = sat_16((a_re c - a_im s + 8192) >>> 14),
+im = sat_16((a_re s + a_im c + 8192) >>> 14).
+
+Pass p = 0 to 3 uses the quarter length q = 64, 16, 4, 1. For each block base
+b = 0, 4q, 8q and so on below 256, and each j = 0 to q-1, with
+a_m = z[b + j + m q]:
+
+* first rank: t0 = (a0 + a2) >>> 1, t2 = (a0 - a2) >>> 1,
+  t1 = (a1 + a3) >>> 1, t3 = (a1 - a3) >>> 1, each part separately;
+* second rank: y0 = (t0 + t1) >>> 1, y2 = (t0 - t1) >>> 1,
+  y1 = ((t2_re + t3_im) >>> 1, (t2_im - t3_re) >>> 1),
+  y3 = ((t2_re - t3_im) >>> 1, (t2_im + t3_re) >>> 1);
+* with e = j 64 / q: z'[b+j] = y0, z'[b+j+q] = y1 W(e),
+  z'[b+j+2q] = y2 W(2e), z'[b+j+3q] = y3 W(3e).
+
+Every sum is formed at 17 bits before its shift, so nothing saturates in the
+ranks. After four passes, Z[k] (the transform divided by 256) stands at
+position r(k), the base-4 digit reversal of k (four digits). For q of 4 or
+more, butterflies j and j+1 read and write the same four words, and for q = 1
+one butterfly reads and writes two words, so each pass reads and writes every
+word once, at the same address in the other memory.
+
+Real split and power, for bins k of interest:
+
+* A = Z[k], B = conj(Z[(256 - k) mod 256]).
+* E = ((A_re + B_re) >>> 1, (A_im + B_im) >>> 1),
+  D = ((A_re - B_re) >>> 1, (A_im - B_im) >>> 1).
+* U = (D_im, -D_re) multiplied by V(k) as above.
+* X = E + U, each part 17 bits; P[k] = X_re^2 + X_im^2, 34 bits unsigned.
+
+Peak
+~~~~
+
+lo = min(max(``LO``, 1), 254) and hi = min(max(``HI``, lo), 254). The peak
+bin m is the lowest k in lo to hi with the largest P[k]. With
+Pm = P[m-1], P0 = P[m], Pp = P[m+1]:
+
+* num = Pm - Pp and den = 2 (2 P0 - Pm - Pp), at 37 bits.
+* If den <= 0, delta = 0 and the column is flagged ``FLAT_PEAK``. Otherwise
+  delta = trunc(num 256 / den), clamped to -128 to 128.
+* f = 256 m + delta (unsigned, 16 bits, bins in 1/256).
+* start value d0 = (f ``SCALE``) >> 8, 24 bits unsigned.
+
+Fit
+~~~
+
+The lane's datapath width W is the parameter ``FIT_WIDTH`` of ``fte_lane``,
+the same for all lanes. The shift sh = max(0, 2W - 31). One iteration with
+estimate d (24 bits unsigned) runs over i = 0 to 511, with the buffered sample
+s_i and model entry (``SLOPE``, ``OFFSET``, ``AMP``):
+
+* phase theta = ((``SLOPE`` d) >>> 8 + ``OFFSET``) mod 65536, with the
+  product at 41 bits signed; trig entry t = theta bits 15:8 gives
+  (``COS``, ``DSIN``);
+* model m = sat_16((``AMP`` ``COS``) >>> 15);
+* residual r = sat_W(s_i - m);
+* u = sat_16((``AMP`` ``DSIN``) >>> 15) and Jacobian J = sat_W((u ``SLOPE``) >>> 13);
+* S_jr += (J r) >>> sh, S_jj += (J J) >>> sh, S_rr += (r r) >>> sh, all three
+  sums 40 bits and cleared at the start of each iteration.
+
+At W = 16 a product is 32 bits and 31 after the shift, so 512 of them fit in
+40 bits; below 16 bits no shift is needed. After the last sample:
+
+* If S_jj = 0 the fit ends with ``ZERO_DIVISOR``, thickness d.
+* Otherwise step = trunc(256 S_jr / S_jj), clamped to -32767 to 32767, and
+  d' = d + step, clamped to 0 to 2^24 - 1. The iteration count n goes up by 1.
+* If |step| <= ``TOLERANCE`` the fit ends, thickness d'.
+* Else if n = max(``MAX_ITER``, 1) the fit ends with ``NOT_CONVERGED``,
+  thickness d'.
+* Else the next iteration starts with d = d'.
+
+The result carries the thickness, bits 39:16 of the last iteration's S_rr,
+n, and the flags of the lane and of the top.
+
+The hardware makes no assumption about the tables' contents. A recipe for a
+real film stack holds, for each sample, the phase slope and offset of the top
+film's fringe and its amplitude, and the trig table holds
+``COS`` = round(32767 cos(2 pi t / 256)) and
+``DSIN`` = round(-25736 sin(2 pi t / 256)). The factor 25736 = 2 pi 2^12 makes
+J the derivative of the model with respect to d in units that give the
+Gauss-Newton step directly: with theta in 1/65536 turn and d in 1/256 units,
+dm/dd = -``AMP`` sin(theta) ``SLOPE`` 2 pi / 2^24. J is then 256 dm/dd, so
+256 S_jr / S_jj is the Gauss-Newton step in thickness LSBs.
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles
+     - note
+   * - lane iteration
+     - 512 + at most 40
+     - pipeline drain at most 16, divide at most 20, update and restart at most 4
+   * - lane column at 14 iterations
+     - 7,728
+     - the next buffer is already loaded, so the lane runs back to back
+   * - four lanes
+     - 1,932 a column
+     - against 2,000, 3.4% margin
+   * - top column at full input rate
+     - about 1,120
+     - resampling about 560, transform 4 x (128 + 12); split and peak overlap the next load
+
+The lanes set the rate. The accumulators add every cycle and the next
+iteration must start at most 40 cycles after the last sample, so the
+accumulate loop cannot be pipelined further.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - level
+     - macro
+     - wrapper
+   * - resampler table
+     - top
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - ``fte_sram_512x32``
+   * - transform memory 0, 1
+     - top
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ``fte_sram_256x64``
+   * - model table
+     - lane
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``fte_sram_512x64``
+   * - trig table
+     - lane
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``fte_sram_256x32``
+   * - spectrum buffer 0, 1
+     - lane
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - ``fte_sram_512x16``
+
+A 512-word read takes 6.4 ns at the slow corner and leaves about 1.2 ns of the
+8.333 ns cycle after derates and uncertainty, so read data always goes
+straight into a flop. Each wrapper has these ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``clk``, ``scan_en``
+     - in
+     - core clock; ``scan_en`` is the test enable of the wrapper's clock gate
+   * - ``req``, ``write``, ``addr``, ``wdata``, ``wmask``
+     - in
+     - functional access: read or write in the cycle where ``req`` is high; ``wmask`` bits set are written
+   * - ``bist_en``
+     - in
+     - the macro takes its BIST port; switched only with the memory idle for a cycle on each side
+   * - ``bist_req``, ``bist_write``, ``bist_addr``, ``bist_wdata``
+     - in
+     - BIST access, all bits written
+   * - ``rdata``
+     - out
+     - read data from the wrapper's output register, valid from the second cycle after the read request and held until the next read
+
+The wrapper drives the macro's ``A_*`` and ``A_BIST_*`` pins from these inputs,
+ties ``A_DLY`` high and clocks ``A_CLK`` and ``A_BIST_CLK`` from its own clock
+gate (``fte_clock_gate``), enabled by either request. Its output register is
+clocked by ``clk`` and loads in the cycle after each read.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 8.333 ns (func, capture, bist), 40 ns (shift)
+     - core, both levels
+   * - ``ring_clk``
+     - 40 ns
+     - ring node, top only
+   * - ``tck``
+     - 50 ns
+     - TAP only, never scanned
+
+``ring_clk`` and ``tck`` are asynchronous to ``clk``. Every crossing goes
+through ``fte_sync`` (two flops) or is held data qualified by a synchronized
+request. Held crossing registers have no reset.
+
+``fte_reset_sync`` releases each reset through two flops. The ring and TAP
+resets assert asynchronously. The core reset also asserts through the flops:
+a core reset that asserted asynchronously could change an SRAM's address or
+enable just before a clock edge and disturb stored words, and tables must
+survive ``rst_n``. With the assertion on a clock edge, every memory pin
+changes on an ordinary timed path. The lane resynchronizes the top's
+synchronized reset in the same way. In ``test_mode`` each synchronizer passes
+its reset input straight through, so the tester controls reset.
+
+``test_mode`` sits in a flop of the TAP that ``trst_n`` and ``rst_n`` both
+clear, so it never comes up set after a functional reset. The integration
+notes require ``trst_n`` at power-up.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - note
+   * - ``func``
+     - 0
+     - 0
+     - 8.333 ns
+     - ring and TAP running
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns
+     - ring flops on ``clk`` through ``fte_clock_mux``; reset synchronizers bypassed
+   * - ``capture``
+     - 0
+     - 1
+     - 8.333 ns
+     - at-speed launch and capture, same clocking as shift
+   * - ``bist``
+     - 0
+     - 0
+     - 8.333 ns
+     - memories on their BIST ports, engine idle
+
+Test
+----
+
+Sixteen scan chains: four at the top and three in each lane, each within 5%
+of the longest at its level. Flops become sg13g2_sdfrbpq_1 at floorplan, and
+chains are stitched in placement order after global placement. A lockup latch
+(sg13g2_dllrq_1, reset tied high) goes wherever consecutive elements hang on
+different clock-gate outputs or clock roots. No chain starts or ends on a ring
+flop or on a synchronizer's first stage. Scan ports are declared in the RTL,
+outputs tied low until stitched. ``scan_en`` and ``test_mode`` reach the lanes
+without a register.
+
+March C- runs on all 19 memories at core speed, all memories of a level in
+parallel. Its elements are: up write 0; up read 0 write 1; up read 1 write 0;
+down read 0 write 1; down read 1 write 0; down read 0, with the data
+backgrounds all zeros and all ones. A memory fails when any read differs.
