@@ -177,7 +177,7 @@ entered. Each column gives exactly one result, whatever its flags.
      - bits 39:16 of the last iteration's sum of squared residuals
    * - 52:48
      - ``ITERATIONS``
-     - number of iterations run, 1 to 31
+     - number of estimate updates made, 0 to 31; the iteration that finds a zero divisor makes none
    * - 55:53
      -
      - zero
@@ -337,8 +337,9 @@ Register ring
 -------------
 
 The ring carries 16-bit flits. A packet is four flits on consecutive cycles
-with ``ring_in_valid`` high. A flit sequence that breaks off before four flits
-is dropped.
+with ``ring_in_valid`` high. A flit sequence addressed to this node that
+breaks off before four flits is dropped. Other sequences, broken or whole,
+are forwarded as they arrive.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -360,7 +361,7 @@ is dropped.
      - read data bits 15:0, else 0
 
 The node number of ``fte_top`` is its parameter ``NODE_ID`` (0x21). The node
-takes requests that carry its number. It forwards every other packet,
+takes requests (kind 10 or 01) that carry its number. It forwards every other packet,
 responses included, to ``ring_out_*`` one cycle later, or up to four cycles
 later while it sends a response of its own. It starts a response only when
 its forward buffer is empty and no forwarded packet is under way, so packets
@@ -396,8 +397,9 @@ An access crosses into the core through a request and acknowledge handshake.
 The address, data and direction are held in registers without reset on the
 ring side, and the core side acts only when its synchronized request has been
 high for two consecutive cycles. Read data and status are held on the core
-side in the same way. A round trip takes about twelve ``ring_clk`` cycles,
-four of them for the request and four for the response.
+side in the same way. From the first flit of a request to the last flit of
+its response takes about 14 ``ring_clk`` cycles. A request that meets an
+outstanding access is answered ``BUSY`` even while the core is in reset.
 
 Lane ports
 ----------
@@ -556,8 +558,8 @@ run overwrites every table, so software loads the tables again afterwards.
 
 Memory numbers m: 0 the resampler table, 1 and 2 transform memories 0 and 1,
 then for lane k the model table 3+4k, the trig table 4+4k and spectrum
-buffers 0 and 1 at 5+4k and 6+4k. Fail bits are valid only where the done bit
-is set, and read as 0 otherwise.
+buffers 0 and 1 at 5+4k and 6+4k. The register reads all zeros until every memory is done, because the TAP
+takes the held status only once it has synchronized bit 38.
 
 ``test_mode`` from ``SCAN_MODE`` switches the reset synchronizers to bypass
 and the ring flops to ``clk``. The tester therefore holds ``rst_n`` and
