@@ -380,3 +380,60 @@ March C- runs on all 19 memories at core speed, all memories of a level in
 parallel. Its elements are: up write 0; up read 0 write 1; up read 1 write 0;
 down read 0 write 1; down read 1 write 0; down read 0, with the data
 backgrounds all zeros and all ones. A memory fails when any read differs.
+
+Lane port budgets
+-----------------
+
+Every ``in_*``, ``res_*``, ``cfg_*`` and ``bist_*`` port of the lane joins a
+register inside the lane to a register of the top's slice beside the lane's
+pin window. Each port path is therefore one half of a short flop-to-flop path,
+and the lane gets a fixed budget in nanoseconds rather than a share of the
+period. As at the top, the delays count from the mean clock arrival at the
+lane's registers.
+
+Outside the lane, an input path holds the slice flop's clock-to-output, the
+route from the slice to the pin, and the time by which the slice flop may be
+clocked after the lane's registers. An output path holds the same route, the
+slice flop's setup time, and the time by which the slice flop may be clocked
+before them. Skew is at most 0.6 ns across all core registers of both levels,
+so 0.6 ns covers the clock difference either way. Figures are for
+sg13g2_sdfrbpq_1 at the slow corner with 5% derate and 15 fF of load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - input (ns)
+     - output (ns)
+   * - slice flop, clock-to-output or setup
+     - 0.37
+     - 0.37
+   * - route from the slice to the pin, one buffer
+     - 0.25
+     - 0.25
+   * - clock arrival difference
+     - 0.60
+     - 0.60
+   * - sum
+     - 1.22
+     - 1.22
+   * - budget (``set_input_delay`` and ``set_output_delay`` ``-max``)
+     - 1.5
+     - 1.5
+
+The 0.28 ns above the sum leaves room for hold buffers that the top may add on
+these nets. Inside the lane about 6.2 ns remain (8.333 ns less the budget,
+250 ps of uncertainty and the port register's setup), enough to reach a port
+register anywhere below the pin window. The budgets are the same in every mode,
+and at the 40 ns shift clock they are easily met.
+
+The minimum delay is 0 in both directions. Hold across the boundary is closed
+at the top, where the slice flops are timed against the lane's timing view and
+any hold buffers go into the spine.
+
+The other lane ports have no register on the top side. ``scan_in`` and
+``scan_out`` connect straight to the top's scan ports and take the same budget,
+40% of the ``clk`` period, which is 16 ns in shift. ``scan_en`` and
+``test_mode`` are held by case analysis in every mode. ``rst_n`` carries the
+top's synchronized core reset, which the lane synchronizes again, so the lane
+treats it as asynchronous and bounds it to one ``clk`` period.

@@ -1,0 +1,425 @@
+# Floorplan and scan targets held against a placed block and its flow settings
+
+# Utilization may stray 2 points from its target, because the core is sized
+# once from the first synthesis while the cell area still moves with the RTL.
+set utilization_tolerance 2.0
+set halo_minimum 20.0
+set chain_spread_limit 5.0
+
+set targets {
+  fte_lane {utilization 52.0 chains 3 signal_layer Metal5 supply_layer TopMetal1 lane_orient {}}
+  fte_top {utilization 54.0 chains 4 signal_layer TopMetal2 supply_layer TopMetal2 lane_orient R0}
+}
+
+# Port patterns and their edges, first match wins. "middle" is the central
+# tenth of the edge.
+set pin_rules(fte_lane) {
+  * {north east_half}
+}
+set pin_rules(fte_top) {
+  clk {north middle}
+  rst_n {north middle}
+  spec_* {west}
+  res_* {east}
+  ring_* {north}
+  tck {north}
+  trst_n {north}
+  tms {north}
+  tdi {north}
+  tdo* {north}
+  scan_* {north}
+}
+
+set failures 0
+
+proc report {name figure pass} {
+  set figure [string map {\\ ""} $figure]
+  puts [format "%-14s %-68s %s" $name $figure [expr {$pass ? "PASS" : "FAIL"}]]
+  if {!$pass} {
+    incr ::failures
+  }
+}
+
+# A check that cannot run fails.
+proc check {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    report $name "cannot run: $message" 0
+  }
+}
+
+proc open_block {file} {
+  if {![file readable $file]} {
+    error "no database $file"
+  }
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $file
+  set chip [$database getChip]
+  if {$chip eq "NULL"} {
+    error "$file holds no design"
+  }
+  return [$chip getBlock]
+}
+
+proc microns {block value} {
+  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+proc box_area {block box} {
+  return [expr {[microns $block [$box dx]] * [microns $block [$box dy]]}]
+}
+
+proc is_macro {inst} {
+  return [string match BLOCK* [[$inst getMaster] getType]]
+}
+
+proc setting {name} {
+  if {![settings eval [list info exists $name]]} {
+    error "$::settings_file sets no $name"
+  }
+  return [settings eval [list set $name]]
+}
+
+proc layer_level {block name} {
+  set layer [[[$block getDataBase] getTech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "no layer $name"
+  }
+  return [$layer getRoutingLevel]
+}
+
+# inputs, from the flow's results unless FLOORPLAN_DB, PLACED_DB or SETTINGS
+# point elsewhere
+if {![info exists ::env(DESIGN)]} {
+  report inputs "DESIGN is not set" 0
+  exit 1
+}
+set design $::env(DESIGN)
+if {![dict exists $targets $design]} {
+  report inputs "no targets for $design" 0
+  exit 1
+}
+set target [dict get $targets $design]
+set results build/$design
+set floorplan_file [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$results/floorplan.odb"}]
+set placed_file [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$results/global.odb"}]
+set settings_file [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$design/setup.tcl"}]
+puts "check_floorplan: $design, $floorplan_file, $placed_file, $settings_file"
+
+set floorplan ""
+set placed ""
+interp create settings
+check inputs {
+  if {![file readable $settings_file]} {
+    error "no settings file $settings_file"
+  }
+  settings eval [list source $settings_file]
+  set floorplan [open_block $floorplan_file]
+  set placed [open_block $placed_file]
+  report inputs "floorplan, placed database and settings read" 1
+}
+if {$floorplan eq "" || $placed eq ""} {
+  exit 1
+}
+
+set hard_blocks {}
+check hard_blocks {
+  set hard_blocks [setting hard_blocks]
+}
+
+# utilization at floorplan: cells and SRAMs over the core less the lane outlines
+check utilization {
+  set core_area [box_area $floorplan [$floorplan getCoreArea]]
+  set used 0.0
+  set lanes 0.0
+  foreach inst [$floorplan getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns $floorplan [$master getWidth]] * [microns $floorplan [$master getHeight]]}]
+    if {[$master getName] in $hard_blocks} {
+      set lanes [expr {$lanes + $area}]
+    } elseif {![$master isFiller]} {
+      set used [expr {$used + $area}]
+    }
+  }
+  set utilization [expr {100.0 * $used / ($core_area - $lanes)}]
+  set goal [dict get $target utilization]
+  report utilization [format "%.1f%% of %.0f um2 (target %.0f%% within %.0f points)" \
+    $utilization [expr {$core_area - $lanes}] $goal $utilization_tolerance] \
+    [expr {abs($utilization - $goal) <= $utilization_tolerance}]
+}
+
+# macros: orientation and keep-out on the pin side of every SRAM
+check halo_setting {
+  set halo [setting sram_halo]
+  report halo_setting [format "sram_halo %.1f um (at least %.0f)" $halo $halo_minimum] [expr {$halo >= $halo_minimum}]
+}
+
+set blockages {}
+foreach blockage [$placed getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+foreach inst [$placed getInsts] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  if {[[$inst getMaster] getName] in $hard_blocks} {
+    set allowed [dict get $target lane_orient]
+  } else {
+    set allowed {R0 MX}
+  }
+  report orientation "$name $orient (allowed: [join $allowed {, }])" [expr {$orient in $allowed}]
+  if {[[$inst getMaster] getName] in $hard_blocks} {
+    continue
+  }
+
+  check keep_out {
+    set box [$inst getBBox]
+    set pins_x 0.0
+    set pins_y 0.0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set pins_x [expr {$pins_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+      set pins_y [expr {$pins_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+      incr pins
+    }
+    if {$pins == 0} {
+      error "$name has no signal pins"
+    }
+    set pins_x [expr {$pins_x / $pins}]
+    set pins_y [expr {$pins_y / $pins}]
+    set distances [dict create \
+      south [expr {$pins_y - [$box yMin]}] north [expr {[$box yMax] - $pins_y}] \
+      west [expr {$pins_x - [$box xMin]}] east [expr {[$box xMax] - $pins_x}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+
+    # Depth of the halo or of a blockage that spans the whole pin edge
+    set depth 0
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      switch $side {
+        south {set depth [$halo yMin]}
+        north {set depth [$halo yMax]}
+        west {set depth [$halo xMin]}
+        east {set depth [$halo xMax]}
+      }
+    }
+    foreach blockage $blockages {
+      lassign $blockage x0 y0 x1 y1
+      switch $side {
+        south {set spans [expr {$y1 == [$box yMin] && $x0 <= [$box xMin] && $x1 >= [$box xMax]}]; set extent [expr {$y1 - $y0}]}
+        north {set spans [expr {$y0 == [$box yMax] && $x0 <= [$box xMin] && $x1 >= [$box xMax]}]; set extent [expr {$y1 - $y0}]}
+        west {set spans [expr {$x1 == [$box xMin] && $y0 <= [$box yMin] && $y1 >= [$box yMax]}]; set extent [expr {$x1 - $x0}]}
+        east {set spans [expr {$x0 == [$box xMax] && $y0 <= [$box yMin] && $y1 >= [$box yMax]}]; set extent [expr {$x1 - $x0}]}
+      }
+      if {$spans && $extent > $depth} {
+        set depth $extent
+      }
+    }
+    set depth [microns $placed $depth]
+    report keep_out [format "%s %.1f um on the %s (pin) side" $name $depth $side] [expr {$depth >= $halo_minimum}]
+  }
+}
+
+# pin sides
+check pin_sides {
+  set die [$placed getDieArea]
+  set width [expr {[$die xMax] - [$die xMin]}]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  set rules $pin_rules($design)
+  set counts [dict create]
+  set misplaced {}
+  foreach bterm [$placed getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set rule ""
+    set matched unmatched
+    foreach {pattern where} $rules {
+      if {[string match $pattern $name]} {
+        set rule $where
+        set matched $pattern
+        break
+      }
+    }
+    dict incr counts $matched
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set edges {}
+    if {[$box yMax] >= [$die yMax]} {lappend edges north}
+    if {[$box yMin] <= [$die yMin]} {lappend edges south}
+    if {[$box xMin] <= [$die xMin]} {lappend edges west}
+    if {[$box xMax] >= [$die xMax]} {lappend edges east}
+    set good [expr {$rule ne "" && [lindex $rule 0] in $edges}]
+    switch [lindex $rule 1] {
+      east_half {set good [expr {$good && $x >= $centre}]}
+      middle {set good [expr {$good && abs($x - $centre) <= 0.05 * $width}]}
+    }
+    if {!$good} {
+      lappend misplaced $name
+    }
+  }
+  foreach {pattern where} $rules {
+    if {![dict exists $counts $pattern]} {
+      error "no port matches $pattern"
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set detail [expr {[llength $misplaced] ? ", misplaced: [join [lrange $misplaced 0 4] { }]" : ""}]
+  report pin_sides "[expr {$total - [llength $misplaced]}] of $total signal pins on their edge$detail" [expr {![llength $misplaced]}]
+}
+
+# scan chains, traced from scan_in to scan_out through SCD pins and lockup latches
+check chain_setting {
+  set count [setting chain_count]
+  report chain_setting "chain_count $count (target [dict get $target chains])" [expr {$count == [dict get $target chains]}]
+}
+
+proc next_element {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || ([$master getName] eq "sg13g2_dllrq_1" && $pin eq "D")} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+
+# A chain's flop count, or the place where it breaks
+proc trace_chain {block chain limit} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return "no port scan_in\[$chain\] or scan_out\[$chain\]"
+  }
+  set net [$input getNet]
+  set flops 0
+  set steps 0
+  while {$net ne "NULL" && [$output getNet] ne $net} {
+    set next [next_element $net]
+    if {[llength $next] != 1} {
+      return "chain $chain breaks after $flops flops at net [$net getName]"
+    }
+    set element [lindex $next 0]
+    if {[[$element getMaster] getName] ne "sg13g2_dllrq_1"} {
+      incr flops
+    }
+    set net [[$element findITerm Q] getNet]
+    if {[incr steps] > $limit} {
+      return "chain $chain loops"
+    }
+  }
+  if {$net eq "NULL"} {
+    return "chain $chain ends on an open output"
+  }
+  return $flops
+}
+
+check chains {
+  set instances [$placed getInsts]
+  set scan_flops 0
+  foreach inst $instances {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      incr scan_flops
+    }
+  }
+  set lengths {}
+  set breaks {}
+  for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+    set traced [trace_chain $placed $chain [llength $instances]]
+    if {[string is integer -strict $traced]} {
+      lappend lengths $traced
+    } else {
+      lappend breaks $traced
+    }
+  }
+  if {[llength $breaks]} {
+    report chain_count [join $breaks {; }] 0
+  } else {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set spread [expr {$longest ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
+    report chain_count "[llength $lengths] chains of [join $lengths {, }] flops" [expr {$shortest > 0}]
+    report chain_balance [format "shortest %.1f%% below the longest (at most %.0f%%)" $spread $chain_spread_limit] \
+      [expr {$spread <= $chain_spread_limit}]
+
+    # Every scan flop of this level sits in one of the chains.
+    set stitched [tcl::mathop::+ {*}$lengths]
+    report chain_cover "$stitched of $scan_flops scan flops in chains" [expr {$stitched == $scan_flops}]
+  }
+}
+
+# routing layers: the flow's signal range, the port pins and the supply grid
+check signal_layers {
+  set range [setting signal_layers]
+  set top_layer [lindex [split $range -] end]
+  set limit [dict get $target signal_layer]
+  report signal_layers "signal_layers $range (top at most $limit)" \
+    [expr {[layer_level $placed $top_layer] <= [layer_level $placed $limit]}]
+}
+
+check pin_layers {
+  set limit [dict get $target signal_layer]
+  set highest ""
+  set highest_level 0
+  foreach bterm [$placed getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getRoutingLevel] > $highest_level} {
+          set highest_level [$layer getRoutingLevel]
+          set highest [$layer getName]
+        }
+      }
+    }
+  }
+  if {$highest eq ""} {
+    error "no signal pin has a shape"
+  }
+  report pin_layers "signal pins up to $highest (at most $limit)" [expr {$highest_level <= [layer_level $placed $limit]}]
+}
+
+check supply_layers {
+  set limit [dict get $target supply_layer]
+  set highest ""
+  set highest_level 0
+  foreach net [$placed getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        set layer [$wire getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $highest_level} {
+          set highest_level [$layer getRoutingLevel]
+          set highest [$layer getName]
+        }
+      }
+    }
+  }
+  if {$highest eq ""} {
+    error "no supply grid"
+  }
+  report supply_layers "supply grid up to $highest (at most $limit)" [expr {$highest_level <= [layer_level $placed $limit]}]
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: every check passed"
+exit 0

@@ -1,0 +1,51 @@
+#!/bin/bash
+# Each fault must make scripts/check_floorplan.tcl fail at the named check.
+set -u
+design=${DESIGN:-fte_lane}
+folder=build/faults/$design
+openroad="openroad -no_init -no_splash -exit"
+mkdir -p $folder
+status=0
+
+expect() {
+  local name=$1 check=$2
+  shift 2
+  if env DESIGN=$design "$@" $openroad scripts/check_floorplan.tcl > $folder/$name.log 2>&1; then
+    echo "fault $name: not detected"
+    status=1
+  elif grep -q "^$check .*FAIL$" $folder/$name.log; then
+    echo "fault $name: detected by $check"
+  else
+    echo "fault $name: failed, but not at $check (see $folder/$name.log)"
+    status=1
+  fi
+}
+
+# the clean block passes
+if DESIGN=$design $openroad scripts/check_floorplan.tcl > $folder/clean.log 2>&1; then
+  echo "clean $design: passes"
+else
+  echo "clean $design: fails (see $folder/clean.log)"
+  status=1
+fi
+
+for fault in rotated_macro loose_core broken_chain; do
+  DESIGN=$design FAULT=$fault OUTPUT=$folder/$fault.odb $openroad tests/faults/floorplan_faults.tcl > $folder/$fault.make.log 2>&1 || {
+    echo "fault $fault: could not be made (see $folder/$fault.make.log)"
+    status=1
+  }
+done
+
+expect rotated_macro orientation PLACED_DB=$folder/rotated_macro.odb
+expect loose_core utilization FLOORPLAN_DB=$folder/loose_core.odb
+expect broken_chain chain_count PLACED_DB=$folder/broken_chain.odb
+
+sed -e 's/^set sram_halo .*/set sram_halo 10.0/' flow/$design/setup.tcl > $folder/small_halo.tcl
+expect small_halo halo_setting SETTINGS=$folder/small_halo.tcl
+
+sed -e 's/^set chain_count .*/set chain_count 2/' flow/$design/setup.tcl > $folder/two_chains.tcl
+expect two_chains chain_setting SETTINGS=$folder/two_chains.tcl
+
+expect missing_database inputs PLACED_DB=$folder/missing.odb
+
+exit $status
