@@ -38,15 +38,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 10,
     "plusargs": [
       "+test=config",
       "+test=stream",
-      "+test=traffic +seed=3",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
       "+test=limits",
       "+test=fullscale",
-      "+test=backpressure +seed=5",
-      "+test=reset +seed=7",
+      "+test=backpressure",
+      "+test=reset",
       "+test=bist"
     ]
   },
