@@ -30,28 +30,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fte_top_tb",
-    "files": ["tb/fte_model_pkg.sv", "tb/fte_top_tb.sv"],
+    "files": [
+      "tb/fte_model_pkg.sv",
+      "tb/fte_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_minimum +seed=1",
+      "+test=reset_minimum +seed=2",
+      "+test=reset_crossing",
+      "+test=tap",
+      "+test=errors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/fte_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "fte_lane"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "fte_lane"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/fte_top/setup.tcl", "sdc": ["constraints/fte_top.sdc"]},
-  "goal": {"figure": "bench_cycles_per_column", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fte_top/setup.tcl",
+    "sdc": [
+      "constraints/fte_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_column",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
