@@ -164,7 +164,8 @@ lo = min(max(``LO``, 1), 254) and hi = min(max(``HI``, lo), 254). The peak
 bin m is the lowest k in lo to hi with the largest P[k]. With
 Pm = P[m-1], P0 = P[m], Pp = P[m+1]:
 
-* num = Pm - Pp and den = 2 (2 P0 - Pm - Pp), at 37 bits.
+* num = Pp - Pm and den = 2 (2 P0 - Pm - Pp), at 37 bits, so a larger
+  right neighbour moves the peak up.
 * If den <= 0, delta = 0 and the column is flagged ``FLAT_PEAK``. Otherwise
   delta = trunc(num 256 / den), clamped to -128 to 128.
 * f = 256 m + delta (unsigned, 16 bits, bins in 1/256).

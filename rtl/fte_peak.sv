@@ -184,7 +184,7 @@ module fte_peak (
         end
 
         CURVATURE: begin
-          numerator <= 35'(power_below) - 35'(power_above);
+          numerator <= 35'(power_above) - 35'(power_below);
           denominator <= ((37'(power_peak) << 1) - 37'(power_below) - 37'(power_above)) << 1;
           state <= CHECK;
         end

@@ -406,6 +406,12 @@ module fte_top #(
   );
 
   // ---------------------------------------------------------------------
+  // reserved result bits are zero, so the slices leave them out
+  for (genvar k = 0; k < 4; k++) begin : g_reserved
+    assign slice_res_data[64*k+53 +: 3] = 3'b000;
+    assign slice_res_data[64*k+62 +: 2] = 2'b00;
+  end
+
   // register slices beside each lane's pin window
 
   logic         lane_wr_valid [4];
@@ -446,7 +452,8 @@ module fte_top #(
         lane_bist_run[k] <= 1'b0;
         slice_credit[k] <= 1'b0;
         slice_res_valid[k] <= 1'b0;
-        slice_res_data[64*k +: 64] <= '0;
+        slice_res_data[64*k +: 53] <= '0;
+        slice_res_data[64*k+56 +: 6] <= '0;
         slice_res_tag[4*k +: 4] <= '0;
         cfg_done[k] <= 1'b0;
         cfg_rdata[32*k +: 32] <= '0;
@@ -467,7 +474,8 @@ module fte_top #(
         lane_bist_run[k] <= bist_run;
         slice_credit[k] <= lane_credit[k];
         slice_res_valid[k] <= lane_res_valid[k];
-        slice_res_data[64*k +: 64] <= lane_res_data[k];
+        slice_res_data[64*k +: 53] <= lane_res_data[k][52:0];
+        slice_res_data[64*k+56 +: 6] <= lane_res_data[k][61:56];
         slice_res_tag[4*k +: 4] <= lane_res_tag[k];
         cfg_done[k] <= lane_cfg_done[k];
         cfg_rdata[32*k +: 32] <= lane_cfg_rdata[k];
