@@ -1,0 +1,152 @@
+# seymouria-fte implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+THREADS ?= 4
+MODE ?= func
+CORNER ?= slow_1p08V_125C
+FIT_WIDTH ?=
+
+# The SDCs select their mode by this variable.
+export SIGNOFF_MODE := $(MODE)
+export FLOW_DIR := flow
+export THREADS MODE CORNER FIT_WIDTH
+
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+lane_rtl := $(call design_files,designs/fte_lane.json)
+top_rtl := $(call design_files,designs/fte_top.json)
+
+# A trial width goes to a folder of its own and leaves the RTL default alone.
+ifeq ($(FIT_WIDTH),)
+LANE := build/fte_lane
+else
+LANE := build/fte_lane_w$(FIT_WIDTH)
+endif
+TOP := build/fte_top
+
+LANE_SDC ?= constraints/fte_lane.sdc
+TOP_SDC ?= constraints/fte_top.sdc
+
+stamp := flow/common/stamp.sh
+openroad := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# run_stage LOG SCRIPT: an OpenROAD stage, its log shown when it fails
+run_stage = $(openroad) $(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+run_synthesis = yosys -c flow/common/synth.tcl > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+common_tcl := flow/common/kit.tcl flow/common/setup.tcl
+floorplan_tcl := $(common_tcl) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/checks.tcl
+global_tcl := $(common_tcl) flow/common/global.tcl flow/common/scan.tcl flow/common/checks.tcl
+place_tcl := $(common_tcl) flow/common/place.tcl flow/common/checks.tcl
+cts_tcl := $(common_tcl) flow/common/cts.tcl flow/common/checks.tcl
+abstract_tcl := $(common_tcl) flow/common/abstract.tcl
+
+.PHONY: lane-synth lane-floorplan lane-global lane-place lane-cts lane-abstract
+.PHONY: top-synth top-floorplan top-global top-place
+.PHONY: ci-place lane-picture top-picture
+.PHONY: all FORCE
+all: top-place
+FORCE:
+
+# lane
+
+lane-synth: $(LANE)/synth.v
+lane-floorplan: $(LANE)/floorplan.odb
+lane-global: $(LANE)/global.odb
+lane-place: $(LANE)/place.odb
+lane-cts: $(LANE)/cts.odb
+lane-abstract: $(LANE)/fte_lane.lef $(LANE)/fte_lane_$(CORNER).lib
+
+$(LANE)/synth.stamp: $(lane_rtl) flow/common/kit.tcl flow/common/synth.tcl flow/common/abc.script flow/common/cell_count.py flow/fte_lane/setup.tcl FORCE
+	@$(stamp) $@ FIT_WIDTH=$(FIT_WIDTH) -- $(filter-out FORCE,$^)
+
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	DESIGN=fte_lane RESULTS=$(LANE) RTL_FILES="$(lane_rtl)" $(call run_synthesis,$(LANE)/synth.log)
+	cat $(LANE)/synth_cells.txt
+
+$(LANE)/floorplan.stamp: $(LANE)/synth.v $(LANE_SDC) $(floorplan_tcl) flow/fte_lane/setup.tcl flow/fte_lane/floorplan.tcl flow/fte_lane/pdn.tcl FORCE
+	@$(stamp) $@ MODE=$(MODE) -- $(filter-out FORCE,$^)
+
+$(LANE)/floorplan.odb: $(LANE)/floorplan.stamp
+	DESIGN=fte_lane RESULTS=$(LANE) SDC_FILE=$(LANE_SDC) $(call run_stage,$(LANE)/floorplan.log,flow/common/floorplan.tcl)
+
+$(LANE)/global.stamp: $(LANE)/floorplan.odb $(LANE_SDC) $(global_tcl) flow/fte_lane/setup.tcl FORCE
+	@$(stamp) $@ MODE=$(MODE) CORNER=$(CORNER) -- $(filter-out FORCE,$^)
+
+$(LANE)/global.odb: $(LANE)/global.stamp
+	DESIGN=fte_lane RESULTS=$(LANE) SDC_FILE=$(LANE_SDC) $(call run_stage,$(LANE)/global.log,flow/common/global.tcl)
+
+$(LANE)/place.stamp: $(LANE)/global.odb $(LANE_SDC) $(place_tcl) flow/fte_lane/setup.tcl FORCE
+	@$(stamp) $@ MODE=$(MODE) CORNER=$(CORNER) -- $(filter-out FORCE,$^)
+
+$(LANE)/place.odb: $(LANE)/place.stamp
+	DESIGN=fte_lane RESULTS=$(LANE) SDC_FILE=$(LANE_SDC) $(call run_stage,$(LANE)/place.log,flow/common/place.tcl)
+
+$(LANE)/cts.stamp: $(LANE)/place.odb $(LANE_SDC) $(cts_tcl) flow/fte_lane/setup.tcl flow/fte_lane/clock.tcl FORCE
+	@$(stamp) $@ MODE=$(MODE) CORNER=$(CORNER) -- $(filter-out FORCE,$^)
+
+$(LANE)/cts.odb: $(LANE)/cts.stamp
+	DESIGN=fte_lane RESULTS=$(LANE) SDC_FILE=$(LANE_SDC) $(call run_stage,$(LANE)/cts.log,flow/common/cts.tcl)
+
+# One session for each corner: with several corners loaded, every view
+# would carry the slow corner's clock-to-output.
+$(LANE)/abstract_$(CORNER).stamp: $(LANE)/cts.odb $(LANE_SDC) $(abstract_tcl) flow/fte_lane/setup.tcl FORCE
+	@$(stamp) $@ MODE=$(MODE) CORNER=$(CORNER) -- $(filter-out FORCE,$^)
+
+$(LANE)/fte_lane.lef $(LANE)/fte_lane_$(CORNER).lib &: $(LANE)/abstract_$(CORNER).stamp
+	DESIGN=fte_lane RESULTS=$(LANE) SDC_FILE=$(LANE_SDC) $(call run_stage,$(LANE)/abstract_$(CORNER).log,flow/common/abstract.tcl)
+
+# top, on the lane's abstract and timing view
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-global: $(TOP)/global.odb
+top-place: $(TOP)/place.odb
+
+$(TOP)/synth.stamp: $(top_rtl) flow/common/kit.tcl flow/common/synth.tcl flow/common/abc.script flow/common/cell_count.py flow/fte_top/setup.tcl FORCE
+	@test -n "$(top_rtl)" || { echo "designs/fte_top.json lists no RTL"; exit 1; }
+	@$(stamp) $@ -- $(filter-out FORCE,$^)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	DESIGN=fte_top RESULTS=$(TOP) RTL_FILES="$(top_rtl)" $(call run_synthesis,$(TOP)/synth.log)
+	cat $(TOP)/synth_cells.txt
+
+lane_views := build/fte_lane/fte_lane.lef build/fte_lane/fte_lane_$(CORNER).lib
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(lane_views) $(TOP_SDC) $(floorplan_tcl) flow/fte_top/setup.tcl flow/fte_top/floorplan.tcl flow/fte_top/pdn.tcl FORCE
+	@$(stamp) $@ MODE=$(MODE) -- $(filter-out FORCE,$^)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	DESIGN=fte_top RESULTS=$(TOP) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane $(call run_stage,$(TOP)/floorplan.log,flow/common/floorplan.tcl)
+
+$(TOP)/global.stamp: $(TOP)/floorplan.odb $(lane_views) $(TOP_SDC) $(global_tcl) flow/fte_top/setup.tcl FORCE
+	@$(stamp) $@ MODE=$(MODE) CORNER=$(CORNER) -- $(filter-out FORCE,$^)
+
+$(TOP)/global.odb: $(TOP)/global.stamp
+	DESIGN=fte_top RESULTS=$(TOP) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane $(call run_stage,$(TOP)/global.log,flow/common/global.tcl)
+
+$(TOP)/place.stamp: $(TOP)/global.odb $(lane_views) $(TOP_SDC) $(place_tcl) flow/fte_top/setup.tcl FORCE
+	@$(stamp) $@ MODE=$(MODE) CORNER=$(CORNER) -- $(filter-out FORCE,$^)
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	DESIGN=fte_top RESULTS=$(TOP) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane $(call run_stage,$(TOP)/place.log,flow/common/place.tcl)
+
+ifneq ($(LANE),build/fte_lane)
+build/fte_lane/fte_lane.lef build/fte_lane/fte_lane_$(CORNER).lib:
+	$(MAKE) lane-abstract FIT_WIDTH=
+endif
+
+# CI: the lane through global placement and scan stitching
+ci-place: lane-global
+
+# pictures for the run records
+lane-picture: $(LANE)/place.odb
+	QT_QPA_PLATFORM=offscreen RESULTS=$(LANE) RESOLUTION=2.0 PICTURE=runs/fte_lane_place.png \
+	  $(call run_stage,$(LANE)/picture.log,flow/common/picture.tcl)
+
+top-picture: $(TOP)/place.odb
+	QT_QPA_PLATFORM=offscreen RESULTS=$(TOP) RESOLUTION=2.5 PICTURE=runs/fte_top_place.png \
+	  $(call run_stage,$(TOP)/picture.log,flow/common/picture.tcl)
+
+-include ci.mk

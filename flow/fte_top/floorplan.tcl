@@ -1,0 +1,73 @@
+# Top floorplan: lanes in a row along the south, spine and its SRAMs above
+
+# The core is 2:1, as wide as the four lane outlines and three channels.
+# The channel follows from 54% utilization of the top's own area (core
+# less lane outlines): 533,929 um2 of cells with scan flops and 266,081 um2
+# of SRAMs at the first synthesis need 1,481,500 um2, so 33.12 um channels.
+set lanes [find_macros fte_lane]
+set lane_width [ord::dbu_to_microns [[[lindex $lanes 0] getMaster] getWidth]]
+set channel 33.12
+set core_width [expr {4 * $lane_width + 3 * $channel}]
+set row_height 3.78
+set core_height [expr {ceil($core_width / 2 / $row_height) * $row_height}]
+set margin_x 4.32
+set margin_y 3.78
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+make_kit_tracks
+
+set core_left $margin_x
+set core_bottom $margin_y
+set core_top [expr {$margin_y + $core_height}]
+set centre [expr {$margin_x + $core_width / 2}]
+
+# lanes flush with the core's south, west and east edges
+set x $core_left
+foreach lane $lanes {
+  place_macro -macro_name [$lane getName] -location [list $x $core_bottom] -orientation R0 -exact
+  $lane setPlacementStatus FIRM
+  set x [expr {$x + $lane_width + $channel}]
+}
+
+# Resampler table in the north-west corner, above the west half of lane 0
+# and beside the spectrum port, pins south onto the resampler
+set resampler [find_macros RM_IHPSG13_1P_512x32_c2_bm_bist]
+place_sram $resampler $core_left [expr {$core_top - 191.34}] R0
+
+# Transform memories on the north edge either side of the centre, pins
+# south onto the butterflies, 30 um apart for the clk pin and its trunk
+lassign [find_macros RM_IHPSG13_1P_256x64_c2_bm_bist] transform0 transform1
+set transform_y [expr {$core_top - 118.78}]
+place_sram $transform0 873.60 $transform_y R0
+place_sram $transform1 1688.64 $transform_y R0
+
+cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 20
+
+# Pins. Clock and reset in the gap at the centre of the north edge, ring
+# and TAP between the resampler table and transform memory 0. The scan
+# ports of the top chains and lanes 0 and 1 follow them there, those of
+# lanes 2 and 3 lie east of transform memory 1, because a lane's scan_in
+# reaches its first flop without a register. Spectrum in on the west edge
+# and results out on the east edge, both level with the spine.
+set north [expr {$die_height - 0.5}]
+place_pin_line {clk rst_n} [expr {$centre - 0.72}] $north 1.44 0 Metal4 4.80
+place_pin_line {ring_* tck trst_n tms tdi tdo tdo_en} 480.0 $north 1.44 0 Metal4 4.80
+set west_scan {}
+set east_scan {scan_en}
+for {set bit 0} {$bit < 16} {incr bit} {
+  foreach port {scan_in scan_out} {
+    set pattern [string map {[ \\[ ] \\]} $port\[$bit\]]
+    if {$bit < 10} {
+      lappend west_scan $pattern
+    } else {
+      lappend east_scan $pattern
+    }
+  }
+}
+place_pin_line $west_scan 600.0 $north 1.44 0 Metal4 1.44
+place_pin_line $east_scan 2520.0 $north 1.44 0 Metal4 1.44
+place_pin_line {spec_*} 0.5 1300.0 0 1.26 Metal3 4.20
+place_pin_line {res_*} [expr {$die_width - 0.5}] 1300.0 0 1.26 Metal3 4.20

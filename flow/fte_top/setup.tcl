@@ -1,0 +1,23 @@
+# fte_top settings by stage
+
+# synthesis
+set hard_blocks {fte_lane}
+set macros {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set clock_period_ns 8.333
+
+# floorplan
+set sram_halo 20.0
+
+# scan: the TAP is never scanned, and no chain ends on a synchronizer's
+# first stage or on a ring flop
+set unscanned_clocks {tck}
+set chain_count 4
+set scan_band 40.0
+set chain_end_excluded {{sync\.stage} {^u_ring_node\.}}
+
+# placement
+set signal_layers Metal2-TopMetal2
+set place_density 0.65
