@@ -144,9 +144,11 @@ ci-place: lane-global
 lane-picture: $(LANE)/place.odb
 	QT_QPA_PLATFORM=offscreen RESULTS=$(LANE) RESOLUTION=2.0 PICTURE=runs/fte_lane_place.png \
 	  $(call run_stage,$(LANE)/picture.log,flow/common/picture.tcl)
+	convert runs/fte_lane_place.png -resize 1000x1000\> -colors 16 -strip runs/fte_lane_place.png
 
 top-picture: $(TOP)/place.odb
 	QT_QPA_PLATFORM=offscreen RESULTS=$(TOP) RESOLUTION=2.5 PICTURE=runs/fte_top_place.png \
 	  $(call run_stage,$(TOP)/picture.log,flow/common/picture.tcl)
+	convert runs/fte_top_place.png -resize 1000x1000\> -colors 16 -strip runs/fte_top_place.png
 
 -include ci.mk

@@ -27,6 +27,7 @@ sdc = ["constraints/fte_lane.sdc"]
 [[timing.port]]
 name = "in_*"
 input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
