@@ -151,4 +151,18 @@ top-picture: $(TOP)/place.odb
 	  $(call run_stage,$(TOP)/picture.log,flow/common/picture.tcl)
 	convert runs/fte_top_place.png -resize 1000x1000\> -colors 16 -strip runs/fte_top_place.png
 
+# placed timing in every mode, one session a mode
+.PHONY: lane-modes top-modes
+lane-modes: $(LANE)/place.odb
+	for mode in func shift capture bist; do \
+	  SIGNOFF_MODE=$$mode DESIGN=fte_lane RESULTS=$(LANE) SDC_FILE=$(LANE_SDC) $(openroad) flow/common/modes.tcl > $(LANE)/modes_$$mode.log 2>&1 || exit 1; \
+	  echo "$$mode: $$(tr '\n' ' ' < $(LANE)/place_$$mode.txt)"; \
+	done
+
+top-modes: $(TOP)/place.odb
+	for mode in func shift capture bist; do \
+	  SIGNOFF_MODE=$$mode DESIGN=fte_top RESULTS=$(TOP) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane $(openroad) flow/common/modes.tcl > $(TOP)/modes_$$mode.log 2>&1 || exit 1; \
+	  echo "$$mode: $$(tr '\n' ' ' < $(TOP)/place_$$mode.txt)"; \
+	done
+
 -include ci.mk

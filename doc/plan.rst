@@ -194,7 +194,7 @@ At W = 16 a product is 32 bits and 31 after the shift, so 512 of them fit in
 * If S_jj = 0 the fit ends with ``ZERO_DIVISOR``, thickness d.
 * Otherwise step = trunc(256 S_jr / S_jj), clamped to -32767 to 32767, and
   d' = d + step, clamped to 0 to 2^24 - 1. The iteration count n goes up by 1.
-* If |step| <= ``TOLERANCE`` the fit ends, thickness d'.
+* If the magnitude of step is at most ``TOLERANCE`` the fit ends, thickness d'.
 * Else if n = max(``MAX_ITER``, 1) the fit ends with ``NOT_CONVERGED``,
   thickness d'.
 * Else the next iteration starts with d = d'.
@@ -381,6 +381,102 @@ March C- runs on all 19 memories at core speed, all memories of a level in
 parallel. Its elements are: up write 0; up read 0 write 1; up read 1 write 0;
 down read 0 write 1; down read 1 write 0; down read 0, with the data
 backgrounds all zeros and all ones. A memory fails when any read differs.
+
+Floorplan
+---------
+
+Utilization is standard-cell plus macro area over the available core area,
+measured at floorplan with scan flops in place and before timing repair. For
+the top, the available area is the core less the lane outlines, so the
+channels count as top area. The lane is sized first, from its first
+synthesis with every flop counted as sg13g2_sdfrbpq_1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - lane cells
+     - 232,640 um2
+     - first synthesis at ``FIT_WIDTH`` 16, with scan flops
+   * - lane macros
+     - 290,210 um2
+     - model table, trig table, two spectrum buffers
+   * - lane core
+     - 801.12 x 1,254.96 um
+     - 522,850 um2 at 52% is 1,005,480 um2; the width holds the 784.48 um
+       model table with 8 um each side, and the height is 332 rows of 3.78 um
+   * - lane outline
+     - 809.76 x 1,262.52 um
+     - 4.32 um and 3.78 um margins
+   * - top cells and macros
+     - 533,929 + 266,081 um2
+     - first top synthesis with scan flops, resampler table and two
+       transform memories
+   * - top own area
+     - 1,481,500 um2
+     - at 54%
+   * - top core
+     - 3,338.40 x 1,670.76 um
+     - four lane outlines (4,089,353 um2) plus the own area at 2:1
+   * - channels
+     - 33.12 um
+     - lanes flush with the south, west and east core edges
+   * - spine
+     - 408 um high
+     - above the lanes
+
+The first top synthesis gave 33,028 cells against the estimate of 15,000, so
+the top core is larger and the spine higher than first planned. Most of the
+difference is the transform, whose three complex multipliers are shared with
+the split, the power and the resampler.
+
+Every SRAM is placed R0 or MX, never rotated, because its signal pins are all
+on one edge and its Metal4 supply stripes must cross the Metal5 straps. Halos
+are 20 um on the pin side of each macro. In the lane the model table lies
+along the south edge (MX, pins north), the trig table and spectrum buffer 0
+share the next row (R0, pins south onto the datapath band), and spectrum
+buffer 1 stands above buffer 0 at the east edge. The lane's pins lie on the
+east half of its north edge on Metal4. At the top the resampler table sits at
+the north-west corner over the west half of lane 0, and the two transform
+memories sit on the north edge either side of the centre with about 30 um
+between them for the ``clk`` pin and the trunk. Spectrum ports are on the
+west edge, result ports on the east edge, and the ring, TAP, scan, clock and
+reset pins on the north edge.
+
+Clock tree
+----------
+
+The clock enters at the middle of the top's north edge, through the gap
+between the transform memories. Each lane builds its own tree from its north
+pin, and the top builds a trunk along the spine with taps to each lane's
+``clk`` pin, balanced against the lane's insertion delay from its timing
+view, and to the top's flops and SRAMs. The test clock mux branch of the ring
+flops is balanced into the same tree. The budget at the slow corner is 1.8 ns
+from a lane pin to the lane's registers and 2.8 ns from the top port to a lane
+pin, 4.6 ns against the 5.1 ns limit, with skew at most 0.6 ns flat across all
+core registers and SRAM clock pins. Registers at ports must sit within 300 ps
+of the mean arrival. The lane views are written after the lane's tree, one
+corner per session, because a view from the untreed lane showed 4.6 pF at its
+clock pin and shifted every lane input by 4.4 ns.
+
+Power grid
+----------
+
+Supply nets are ``VDD`` and ``VSS``, and each SRAM's ``VDDARRAY!`` joins
+``VDD``. The lane grid has Metal1 rails, 2 um Metal5 straps at a 12 um pitch
+over the SRAMs crossing their upright Metal4 supply pins, and 3 um TopMetal1
+straps at a 60 um pitch, which are the lane's supply pins. The top adds 4 um
+TopMetal2 straps at a 60 um pitch over the whole core, joined to the lanes'
+TopMetal1 pins and to its own TopMetal1 straps. The supply enters through five
+TopMetal2 taps a rail on the northmost and the southmost strap of that rail.
+
+Static drop is linear in current, so 2% at 1.25 times full-load power is 1.6%
+at the workload's power. It is split as 1.0% for the top grid and 0.6% inside
+a lane. Power is taken from the sustained workload over the window in which
+all four lanes iterate while the transform runs, which the top bench prints
+as ``full_load_start_ns`` and ``full_load_end_ns``.
 
 Lane port budgets
 -----------------

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the
+slow corner (slow_1p08V_125C) in functional mode with 5% derates and 250 ps
+of uncertainty; hold is with ideal clocks before any tree at that level.
+Overflow and DRC count stay empty until routing. Area is the standard-cell
+area after the stage, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, RTL commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - lane_width_trial
+     - fte_lane at 14, 16, 18, c8e86cd
+     - synthesis (18 also to the clock tree)
+     - 18: -0.017 placed
+     - 18: -0.017
+     -
+     -
+     -
+     - 223,533 / 237,864 / 248,711 with scan flops
+   * - fte_lane_place
+     - fte_lane, c8e86cd
+     - detailed placement
+     - -0.130
+     - -0.523
+     - +1.09
+     -
+     -
+     - 237,873 at floorplan
+   * - fte_lane_place
+     - fte_lane, c8e86cd
+     - clock tree, no repair after it
+     - -0.221
+     - -2.051
+     -
+     -
+     -
+     -
+   * - fte_top_place (lane view before its tree)
+     - fte_top, before 4e6fd10
+     - detailed placement
+     - -0.403
+     - -4.001
+     -
+     -
+     -
+     -
+   * - fte_top_place
+     - fte_top, 255ee81
+     - detailed placement
+     - -0.002
+     - -0.002
+     - +0.631
+     -
+     -
+     - 555,328
