@@ -166,3 +166,12 @@ top-modes: $(TOP)/place.odb
 	done
 
 -include ci.mk
+
+# netlist simulations of scan and memory BIST, on the newest stitched
+# databases or on SIM_NETLISTS="TOP LANE" (.v or .odb)
+.PHONY: scan-sim mbist-sim
+scan-sim:
+	tests/scan/run.sh $(SIM_NETLISTS)
+
+mbist-sim:
+	tests/mbist/run.sh $(SIM_NETLISTS)
