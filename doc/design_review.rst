@@ -53,7 +53,9 @@ with ``+test=NAME``) and lane bench runs ``lane:NAME`` (``tb/fte_lane_tb.sv``).
      - high
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
        ``scan_out`` are never registered across the boundary.
-     - scan shift and capture simulation on the final netlist (not yet run)
+     - scan shift and capture simulation through every chain
+       (``tests/scan``), run on the placed netlists; not yet on the final
+       ones
    * - R5
      - The ring flops behind the test clock mux sat 0.85 ns from the root
        against 4.6 ns for core registers, 3.7 ns of skew in shift and capture.

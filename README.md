@@ -20,14 +20,14 @@ runs are still to come.
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, commit 255ee81 |
-| setup, slow corner, func, placed | WNS within -0.42 ns at placement, 0 at sign-off | lane -0.130 ns, top -0.002 ns | runs/fte_lane_place.rst, runs/fte_top_place.rst |
+| setup, slow corner, placed, every mode | WNS within -0.42 ns at placement, 0 at sign-off | lane -0.130 ns, top -0.002 ns (func, capture, bist), shift positive; lane RTL c8e86cd, top RTL 255ee81 | runs/placed_modes.rst |
 | setup and hold, all modes, both corners, routed | 0 | not run | |
 | core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | lane tree alone: insertion 1.54 ns; top tree not built | runs/fte_lane_place.rst |
 | static IR drop at 1.25 x full-load power | 2% (top 1.0%, lane 0.6%) | not run | |
 | starting utilization | lane 52%, top own area 54% | lane 52.5%, top 52.5% | runs/fte_lane_place.rst, runs/fte_top_place.rst |
 | channels between lanes | at most 40 um | 33.12 um | runs/fte_top_place.rst |
-| scan chains | 16, each within 5% of the longest at its level | lane 516/515/515, top 1,021 to 1,022, 16 lockup latches at the top | runs/fte_lane_place.rst, runs/fte_top_place.rst |
-| March C- on 19 SRAMs through the TAP | all pass, per-memory status | all 19 pass on the RTL; netlist run not yet made | `top:tap` |
+| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 516/515/515, top 1,022/1,022/1,022/1,021 with 16 lockup latches; shift and capture pass on the placed netlists (`make scan-sim`), final netlist not yet | runs/fte_top_place.rst, tests/scan |
+| March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass on the RTL (`top:tap`) and on the placed netlists, MBIST_STATUS 0xD555555555 (`make mbist-sim`); final netlist not yet | tests/mbist |
 | cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,838, top 31,221 | runs/lane_width_trial.rst, runs/fte_top_place.rst |
 | coverage, lines and branches | 90% | lane 98.8% / 97.6%; top passes | sign-off coverage check |
 | mutants | 26 of 30, 14 of 20 in control | lane 26 / 17; top 24 / pass (open) | sign-off mutants check |
@@ -43,7 +43,7 @@ the port closed for only about 560 cycles a column (see the run record).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top and lane testbenches, the reference model `fte_model_pkg` |
 | `tests/cases/` | generated test inputs and their generator, with the model's Python reference |
-| `tests/four_state/`, `tests/faults/`, `tests/scan/` | the project's own checks |
+| `tests/four_state/`, `tests/faults/`, `tests/scan/`, `tests/mbist/` | the project's own checks |
 | `constraints/` | SDC for each level, selecting the mode by `SIGNOFF_MODE` |
 | `flow/` | OpenROAD stage scripts (`common/`, and setup, floorplan, power grid and clock files per level) |
 | `signoff/`, `designs/` | sign-off configuration and design descriptions per level |
@@ -63,6 +63,8 @@ of its inputs changes.
     make lane-cts lane-abstract
     make top-place           # fte_top on the lane's abstract and slow timing view
     make lane-synth FIT_WIDTH=18   # a trial width in a folder of its own
+    make lane-modes top-modes      # placed timing in func, shift, capture and bist
+    make scan-sim mbist-sim        # scan shift and memory BIST on the stitched netlists
 
 ## Test command
 
