@@ -55,6 +55,7 @@ module fte_top_tb;
   localparam int ALL_NEGATIVE = 15;
   localparam int NOISE = 16;
   localparam int ORDER_ENTRY = 200;
+  localparam int SINGLE_ENTRY = 100;
 
   typedef enum logic [3:0] {
     TLR, RTI, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
@@ -192,14 +193,33 @@ module fte_top_tb;
     end
   end
 
+  // A TAP operation may hold tck low until tck_rise_ns, to place a rising
+  // edge at a chosen point of a core cycle.
+  realtime tck_rise_ns;
+
   initial begin
     tck = 1'b0;
+    tck_rise_ns = 0.0;
     #(0.001);
     #(tck_phase_ns);
     forever begin
-      #(TCK_PERIOD_NS / 2.0) tck = 1'b1;
+      #(TCK_PERIOD_NS / 2.0);
+      if (tck_rise_ns > $realtime) begin
+        #(tck_rise_ns - $realtime);
+      end
+      tck = 1'b1;
       #(TCK_PERIOD_NS / 2.0) tck = 1'b0;
     end
+  end
+
+  realtime clk_rise_ns;
+
+  initial begin
+    clk_rise_ns = 0.0;
+  end
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
   end
 
   // test data
@@ -324,6 +344,8 @@ module fte_top_tb;
   int                 results_released;
   longint             result_cycles [$];
   logic [5:0]         flags_seen;
+  int                 flag_counts [6];
+  int                 flag_counts_marked [6];
   realtime            intake_end_times [$];
   longint             boundary_cycle;
   int                 max_in_flight;
@@ -350,6 +372,10 @@ module fte_top_tb;
     boundary_cycle = 0;
     max_in_flight = 0;
     flags_seen = '0;
+    foreach (flag_counts[f]) begin
+      flag_counts[f] = 0;
+    end
+    flag_counts_marked = flag_counts;
     run_settled = 1'b0;
     bist_settled = 1'b0;
     previous_reset_window = 1'b0;
@@ -484,6 +510,9 @@ module fte_top_tb;
       end
       void'(expected_results.pop_front());
       flags_seen = flags_seen | res_data[61:56];
+      for (int f = 0; f < 6; f++) begin
+        flag_counts[f] += int'(res_data[56 + f]);
+      end
       results_released++;
       result_cycles.push_back(cycle);
     end
@@ -912,6 +941,22 @@ module fte_top_tb;
     end
   endtask
 
+  function automatic void mark_flags();
+    flag_counts_marked = flag_counts;
+  endfunction
+
+  // results since mark_flags that carried ZERO_DIVISOR and NOT_CONVERGED
+  task automatic expect_flags_since_mark(input int zero_divisor, input int not_converged);
+    int zero_divisor_seen;
+    int not_converged_seen;
+    zero_divisor_seen = flag_counts[1] - flag_counts_marked[1];
+    not_converged_seen = flag_counts[0] - flag_counts_marked[0];
+    if (zero_divisor_seen != zero_divisor || not_converged_seen != not_converged) begin
+      fail($sformatf("%0d results with ZERO_DIVISOR and %0d with NOT_CONVERGED, expected %0d and %0d",
+                     zero_divisor_seen, not_converged_seen, zero_divisor, not_converged));
+    end
+  endtask
+
   task automatic expect_status_idle();
     expect_reg(ADDR_STATUS, {30'h0, reg_run, 1'b1});
     expect_reg(ADDR_COUNT, {16'(results_released), 16'(columns_started)});
@@ -1009,8 +1054,18 @@ module fte_top_tb;
     tap_state = in_reset ? TLR : tap_next(tap_state, tms);
   end
 
-  // one TAP cycle: drive on the falling edge, sample tdo before the rising edge
-  task automatic tap_cycle(input logic mode, input logic data_in, output logic data_out);
+  // earliest rising edge that comes 0.4 of a core cycle after a core clock edge
+  function automatic realtime core_aligned_rise();
+    realtime earliest;
+    earliest = $realtime + TCK_PERIOD_NS / 2.0 - clk_rise_ns - 0.4 * period_ns;
+    return clk_rise_ns + period_ns * $ceil(earliest / period_ns) + 0.4 * period_ns;
+  endfunction
+
+  // One TAP cycle: drive on the falling edge, sample tdo before the rising
+  // edge. rise_ns holds tck low until then, and align places the rising edge
+  // in the core cycle.
+  task automatic tap_cycle(input logic mode, input logic data_in, output logic data_out,
+                           input realtime rise_ns = 0.0, input bit align = 1'b0);
     data_out = 1'bx;
     if (tap_abort) begin
       return;
@@ -1018,8 +1073,36 @@ module fte_top_tb;
     @(negedge tck);
     tms = mode;
     tdi = data_in;
+    tck_rise_ns = align ? core_aligned_rise() : rise_ns;
     @(posedge tck);
     data_out = tdo;
+  endtask
+
+  // tdo as driven after the falling edge, before tms is chosen
+  task automatic tap_peek(output logic data_out);
+    @(negedge tck);
+    #(1.0);
+    data_out = tdo;
+  endtask
+
+  // one IR or DR scan; align_update places the Update edge in the core cycle
+  task automatic tap_scan(input bit instruction, input int length, input logic [63:0] data_in,
+                          output logic [63:0] data_out, output realtime update_ns, input bit align_update = 1'b0);
+    logic bit_out;
+    data_out = '0;
+    tap_cycle(1'b1, 1'b0, bit_out);
+    if (instruction) begin
+      tap_cycle(1'b1, 1'b0, bit_out);
+    end
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out, 0.0, align_update);
+    update_ns = tck_rise_ns;
   endtask
 
   // TAP operations, served by one process from Run-Test/Idle to Run-Test/Idle
@@ -1027,15 +1110,29 @@ module fte_top_tb;
   localparam int TAP_RESET = 1;
   localparam int TAP_IR = 2;
   localparam int TAP_DR = 3;
+  localparam int TAP_ONSET = 4;
+
+  // MBIST_STATUS capture spacing in core cycles, just over five tck cycles.
+  // March C- makes ten accesses a word, so the status is still zero at the
+  // first capture.
+  localparam int ONSET_STRIDE = 31;
+  localparam int ONSET_LIMIT = 400;
+  localparam int ONSET_FIRST = 200;
 
   bit          tap_go;
   int          tap_op;
   int          tap_length;
   logic [63:0] tap_in;
   logic [63:0] tap_out;
+  int          onset_first;
+  int          onset_capture;
+  logic [39:0] onset_value;
 
   initial begin
-    logic bit_out;
+    logic        bit_out;
+    logic [63:0] data_out;
+    realtime     update_ns;
+    realtime     request_ns;
     tap_go = 1'b0;
     forever begin
       wait (tap_go);
@@ -1048,19 +1145,51 @@ module fte_top_tb;
           repeat (5) tap_cycle(1'b1, 1'b0, bit_out);
           tap_cycle(1'b0, 1'b0, bit_out);
         end
+
+        // With MBIST_CTRL loaded: request BIST, then capture MBIST_STATUS
+        // onset_first + k ONSET_STRIDE core cycles after the request's
+        // Update-DR edge, shifting out only bit 0 until a capture is not zero.
+        // That capture is shifted out whole.
+        TAP_ONSET: begin
+          tap_scan(1'b0, 1, 64'h1, data_out, request_ns, 1'b1);
+          tap_scan(1'b1, 4, 64'(IR_MBIST_STATUS), data_out, update_ns);
+          if (data_out[3:0] !== 4'b0001) begin
+            fail($sformatf("Capture-IR gave %b", data_out[3:0]));
+          end
+          tap_cycle(1'b1, 1'b0, bit_out);
+          onset_capture = -1;
+          for (int k = 0; onset_capture < 0; k++) begin
+            int capture;
+            if (k == ONSET_LIMIT) begin
+              fail("MBIST_STATUS still zero long after the BIST request");
+            end
+            capture = onset_first + ONSET_STRIDE * k;
+            tap_cycle(1'b0, 1'b0, bit_out);
+            tap_cycle(1'b0, 1'b0, bit_out, request_ns + real'(capture) * period_ns);
+            tap_peek(bit_out);
+            tdi = 1'b0;
+            if (bit_out === 1'b1) begin
+              onset_capture = capture;
+              tms = 1'b0;
+              @(posedge tck);
+              onset_value[0] = tdo;
+              for (int i = 1; i < 40; i++) begin
+                tap_cycle(i == 39, 1'b0, bit_out);
+                onset_value[i] = bit_out;
+              end
+              tap_cycle(1'b1, 1'b0, bit_out);
+              tap_cycle(1'b0, 1'b0, bit_out);
+            end else begin
+              tms = 1'b1;
+              @(posedge tck);
+              tap_cycle(1'b1, 1'b0, bit_out);
+              tap_cycle(1'b1, 1'b0, bit_out);
+            end
+          end
+        end
+
         default: begin
-          tap_cycle(1'b1, 1'b0, bit_out);
-          if (tap_op == TAP_IR) begin
-            tap_cycle(1'b1, 1'b0, bit_out);
-          end
-          tap_cycle(1'b0, 1'b0, bit_out);
-          tap_cycle(1'b0, 1'b0, bit_out);
-          for (int i = 0; i < tap_length; i++) begin
-            tap_cycle(i == tap_length - 1, tap_in[i], bit_out);
-            tap_out[i] = bit_out;
-          end
-          tap_cycle(1'b1, 1'b0, bit_out);
-          tap_cycle(1'b0, 1'b0, bit_out);
+          tap_scan(tap_op == TAP_IR, tap_length, tap_in, tap_out, update_ns);
         end
       endcase
       tap_go = 1'b0;
@@ -1945,6 +2074,14 @@ module fte_top_tb;
     tap_instruction_load(IR_MBIST_CTRL);
     bist_settled = 1'b0;
     tap_shift_dr(1, 64'h0, data_out);
+    tables_after_bist();
+    wait_cycles(20);
+    if (idle_after) begin
+      expect_reg(ADDR_STATUS, {30'h0, reg_run, 1'b1});
+    end
+  endtask
+
+  function automatic void tables_after_bist();
     for (int i = 0; i < 512; i++) begin
       dut_resampler[i] = '0;
       dut_model[i] = '0;
@@ -1952,10 +2089,27 @@ module fte_top_tb;
     for (int i = 0; i < 256; i++) begin
       dut_trig[i] = '0;
     end
-    wait_cycles(20);
-    if (idle_after) begin
-      expect_reg(ADDR_STATUS, {30'h0, reg_run, 1'b1});
+  endfunction
+
+  // A BIST run with MBIST_STATUS captured every ONSET_STRIDE core cycles
+  // from first cycles after the request. The first capture that is not zero
+  // must hold the whole status, and onset is its cycle.
+  task automatic probe_mbist_status(input int first, output int onset);
+    logic [63:0] data_out;
+
+    tap_instruction_load(IR_MBIST_CTRL);
+    onset_first = first;
+    tap_run(TAP_ONSET, 0, 64'h0);
+    onset = onset_capture;
+    if (onset_value !== MBIST_ALL_PASS) begin
+      fail($sformatf("MBIST_STATUS %h at %0d cycles after the request, expected zero or %h", onset_value, onset,
+                     MBIST_ALL_PASS));
     end
+
+    tap_instruction_load(IR_MBIST_CTRL);
+    tap_shift_dr(1, 64'h0, data_out);
+    tables_after_bist();
+    wait_cycles(20);
   endtask
 
   task automatic test_tap();
@@ -1964,6 +2118,10 @@ module fte_top_tb;
     logic [3:0]  codes [8];
     logic [39:0] value;
     logic [31:0] status;
+    int          onset;
+    int          low;
+    int          high;
+    int          middle;
 
     step("IDCODE straight out of reset");
     wait_tap_out_of_reset();
@@ -2076,6 +2234,76 @@ module fte_top_tb;
     set_run(1'b0);
     expect_status_idle();
     expect_flags(6'b100010);
+
+    // The status must be zero until the all-done bit has crossed into tck,
+    // and then whole. Halving the step between captures brings one to
+    // within two core cycles of the first that is not zero.
+    step("MBIST_STATUS reads zero until every memory is done");
+    probe_mbist_status(ONSET_FIRST, onset);
+    if (onset == ONSET_FIRST) begin
+      fail("MBIST_STATUS not zero right after the BIST request");
+    end
+    low = onset - ONSET_STRIDE;
+    high = onset;
+    while (high - low > 2) begin
+      middle = (low + high) / 2;
+      probe_mbist_status(ONSET_FIRST + (middle - ONSET_FIRST) % ONSET_STRIDE, onset);
+      if (onset <= middle) begin
+        high = onset;
+      end else begin
+        low = middle;
+      end
+    end
+    $display("MBIST_STATUS first whole %0d core cycles after the request", high);
+
+    step("in every lane ZERO_DIVISOR, then NOT_CONVERGED, then neither");
+    set_run(1'b1);
+    mark_flags();
+    for (int c = 0; c < 4; c++) begin
+      queue_column(QUICK_FIRST + c);
+    end
+    wait_results(20000);
+    expect_flags_since_mark(4, 0);
+
+    // one sample with a Jacobian, all at phase 0x4000 since the start value is 0
+    set_run(1'b0);
+    expect_status_idle();
+    write_reg(ADDR_SCALE, 32'h0);
+    write_reg(ADDR_MAX_ITER, 32'h1);
+    write_reg(ADDR_MODEL + 16'(2 * SINGLE_ENTRY), 32'h4000_2000);
+    write_reg(ADDR_MODEL + 16'(2 * SINGLE_ENTRY + 1), 32'h0000_4000);
+    write_reg(ADDR_TRIG + 16'h40, 32'h4000_C000);
+    set_run(1'b1);
+    mark_flags();
+    for (int c = 0; c < 4; c++) begin
+      queue_column(QUICK_FIRST + c);
+    end
+    wait_results(20000);
+    expect_flags_since_mark(0, 4);
+
+    set_run(1'b0);
+    expect_status_idle();
+    write_reg(ADDR_TOLERANCE, 32'hFFFF);
+    set_run(1'b1);
+    mark_flags();
+    for (int c = 0; c < 4; c++) begin
+      queue_column(QUICK_FIRST + c);
+    end
+    wait_results(20000);
+    expect_flags_since_mark(0, 0);
+
+    // The ring node runs on clk in test mode, so the ring stays unused.
+    step("SCAN_MODE with scan_en low: every lane still fits");
+    tap_instruction_load(IR_SCAN_MODE);
+    test_mode_expected = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      queue_column(QUICK_FIRST + 2 + c);
+    end
+    wait_results(20000);
+    tap_instruction_load(IR_IDCODE);
+    test_mode_expected = 1'b0;
+    set_run(1'b0);
+    expect_status_idle();
   endtask
 
   task automatic test_errors();
@@ -2143,6 +2371,22 @@ module fte_top_tb;
     set_run(1'b0);
     expect_status_idle();
     expect_flags(6'b111101);
+
+    // With AMP at full scale most Jacobians saturate, and S_jj lies just
+    // above 2^37 in every iteration.
+    step("full-scale AMP: the step divider near the top of its range, in every lane");
+    write_recipe();
+    write_reg(ADDR_RESAMPLER + 16'(ORDER_ENTRY), file_resampler[ORDER_ENTRY]);
+    for (int e = 0; e < 512; e++) begin
+      write_reg(ADDR_MODEL + 16'(2 * e + 1), 32'h0000_7FFF);
+    end
+    set_run(1'b1);
+    for (int c = 0; c < 4; c++) begin
+      queue_column(WORKLOAD_FIRST + c);
+    end
+    wait_results(60000);
+    set_run(1'b0);
+    expect_status_idle();
   endtask
 
   // main

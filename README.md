@@ -80,4 +80,19 @@ form `N passed, N failed`.
 
 ## Open items
 
-Every open item stands in `signoff/pending` or `tb/pending` with its figure.
+Every sign-off check that needs a routed database stands in
+`signoff/pending` with its figure. Beyond those:
+
+- The top has no clock tree yet, and neither level is routed. Hold is not
+  repaired: SRAM inputs ask for about 0.8 ns at the slow corner
+  (runs/placed_modes.rst).
+- The top synthesizes to 31,221 cells against the plan's 15,000, within the
+  1.5 times that the size check allows over the 30,000 ceiling.
+- The crossings between `clk`, `ring_clk` and `tck` have no `[[crossing]]`
+  entries yet, because the check needs the final netlist.
+- The lane's power will be taken from the top's workload window once the
+  lane's sign-off bench is the top bench at `dut.u_lane0`; today the lane's
+  configuration has no `[power]` table.
+- Surviving mutants that only a faulty memory could expose (BIST fail
+  detection, idle SRAM reads) are listed in the mutants reports; the bars
+  are met at both levels.
