@@ -1,6 +1,7 @@
 # CI checks, run by 'make ci' (the README's test command)
 SIGNOFF_JOBS ?= 4
 CI_OUT := build/ci
+FUNCTION_CHECKS := lock,design,bench
 
 # own_check NAME COMMAND: run a check of the project's own, leaving NAME.result and NAME.log
 own_check = touch $(CI_OUT)/$(1).started; \
@@ -20,11 +21,11 @@ ci:
 
 # lock, design, bench, then mutants at each level
 ci-lane-function:
-	$(call signoff_check,lane_bench,signoff/fte_lane.toml,--only lock,design,bench)
+	$(call signoff_check,lane_bench,signoff/fte_lane.toml,--only $(FUNCTION_CHECKS))
 	$(call signoff_check,lane_mutants,signoff/fte_lane.toml,--only mutants)
 
 ci-top-function:
-	$(call signoff_check,top_bench,signoff/fte_top.toml,--only lock,design,bench)
+	$(call signoff_check,top_bench,signoff/fte_top.toml,--only $(FUNCTION_CHECKS))
 	$(call signoff_check,top_mutants,signoff/fte_top.toml,--only mutants)
 
 # the lane through global placement, held to the floorplan and scan targets and to its constraints,

@@ -8,9 +8,22 @@ out = pathlib.Path(sys.argv[1])
 passed = 0
 failed = 0
 
+# checks that each sign-off step must have run, by the end of its folder's name
+EXPECTED = {
+    "_bench": {"lock", "design", "bench"},
+    "_mutants": {"mutants"},
+    "_early": {"lock", "sdc", "constrained", "exceptions"},
+}
+
 # sign-off reports
 for report in sorted(out.glob("*/report.json")):
     data = json.loads(report.read_text())
+    step = report.parent.name
+    for suffix, names in EXPECTED.items():
+        if step.endswith(suffix):
+            for name in sorted(names - set(data["checks"])):
+                print(f"{step}:{name:<12} not run")
+                failed += 1
     for name, check in data["checks"].items():
         status = check["status"]
         print(f"{report.parent.name}:{name:<12} {status}")
