@@ -2112,6 +2112,21 @@ module fte_top_tb;
     wait_cycles(20);
   endtask
 
+  // Twelve columns, three to a lane, with the result port held off until
+  // every lane has a finished fit waiting behind its full result register
+  task automatic stalled_batch();
+    int complete_before;
+    complete_before = columns_complete;
+    sink_mode = 1;
+    for (int c = 0; c < 12; c++) begin
+      queue_column(QUICK_FIRST + c % 6);
+    end
+    wait (columns_complete == complete_before + 12);
+    wait_cycles(3000);
+    sink_mode = 0;
+    wait_results(40000);
+  endtask
+
   task automatic test_tap();
     logic [3:0]  captured;
     logic [63:0] data_out;
@@ -2259,11 +2274,8 @@ module fte_top_tb;
     step("in every lane ZERO_DIVISOR, then NOT_CONVERGED, then neither");
     set_run(1'b1);
     mark_flags();
-    for (int c = 0; c < 4; c++) begin
-      queue_column(QUICK_FIRST + c);
-    end
-    wait_results(20000);
-    expect_flags_since_mark(4, 0);
+    stalled_batch();
+    expect_flags_since_mark(12, 0);
 
     // one sample with a Jacobian, all at phase 0x4000 since the start value is 0
     set_run(1'b0);
@@ -2275,11 +2287,8 @@ module fte_top_tb;
     write_reg(ADDR_TRIG + 16'h40, 32'h4000_C000);
     set_run(1'b1);
     mark_flags();
-    for (int c = 0; c < 4; c++) begin
-      queue_column(QUICK_FIRST + c);
-    end
-    wait_results(20000);
-    expect_flags_since_mark(0, 4);
+    stalled_batch();
+    expect_flags_since_mark(0, 12);
 
     set_run(1'b0);
     expect_status_idle();
