@@ -30,7 +30,7 @@ runs are still to come.
 | March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass on the RTL (`top:tap`) and on the placed netlists, MBIST_STATUS 0xD555555555 (`make mbist-sim`); final netlist not yet | tests/mbist |
 | cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,838, top 31,221 | runs/lane_width_trial.rst, runs/fte_top_place.rst |
 | coverage, lines and branches | 90% | lane 98.8% / 97.6%; top passes | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17; top 24 / pass (open) | sign-off mutants check |
+| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17; top 27 / 15 (second draw 29 / 20) | sign-off mutants check |
 
 The estimate of 15,000 cells at the top is missed by a factor of two. Most of
 it is the transform, which needs six real 17 x 17 multiplies a cycle to hold
@@ -76,7 +76,8 @@ placement and holds it to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`) and to its constraints (`signoff run
 --early`), runs the early sign-off on the top's synthesized netlist, and runs
 the model check and the four-state reset check. It ends with a line of the
-form `N passed, N failed`.
+form `N passed, N failed`; the last run before this commit gave 24 passed,
+0 failed in about 18 minutes.
 
 ## Open items
 
