@@ -23,9 +23,14 @@ if {$::env(FIT_WIDTH) ne ""} {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# generic synthesis, flat below the level
+# generic synthesis, flat below the level; a level may name a parallel-prefix
+# carry network from Yosys's choices in place of the default Brent-Kung one
+set adder_args {}
+if {[info exists level_adder_map]} {
+  set adder_args [list -extra-map +/choices/$level_adder_map]
+}
 synth -top $design -flatten -run :fine
-synth -top $design -flatten -run fine:check
+synth -top $design -flatten {*}$adder_args -run fine:check
 
 # Registers keep their RTL names, so that chains and equivalence read well.
 splitnets
@@ -36,7 +41,9 @@ dfflibmap -liberty $cell_lib(slow_1p08V_125C) {*}[dont_use_args]
 opt
 
 # A level picks its ABC script: abc.script maps for area and recovers
-# delay, abc_speed.script restructures for depth first.
+# delay, abc_speed.script restructures for depth first, abc_depth.script
+# balances for depth once and maps without area restructuring, which keeps
+# the prefix carry networks.
 set abc_script [expr {[info exists level_abc_script] ? $level_abc_script : "abc.script"}]
 set period_ps [expr {int($clock_period_ns * 1000)}]
 set constraints $results/abc.constr

@@ -9,9 +9,13 @@ set macros {
 set clock_period_ns 8.333
 
 # The area script left 40-bit carry chains rippling: 10.2 ns of logic to
-# u_peak.delta without wires, against 7.8 ns with the depth-first script,
-# for 5% more cell area.
-set level_abc_script abc_speed.script
+# u_peak.delta without wires, against 7.8 ns with a depth-first script.
+# After repair the worst path was still the divider's 37-bit subtract in
+# u_peak, 28 gates deep. Han-Carlson carry networks, mapped by a script
+# that balances once and does no area restructuring, keep their depth:
+# fte_peak alone had 4.3 ns of logic without wires against 5.2 ns.
+set level_adder_map han-carlson.v
+set level_abc_script abc_depth.script
 
 # floorplan
 set sram_halo 20.0
