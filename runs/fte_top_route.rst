@@ -1,5 +1,32 @@
-fte_top: clock tree, repair and a global route that overflows
-=============================================================
+fte_top: routed, streamed and signed off once
+=============================================
+
+Run of commit b752596 on the lane's views of 07eaeac
+-----------------------------------------------------
+
+- Synthesis with Han-Carlson carry networks and ``abc_depth.script``:
+  27,901 cells (516,777 um2) against 30,530; utilization at floorplan 52.5%.
+- Repair after the tree: -1.354 ns at slow (the transform's multiplier,
+  ``u_xform.g_unit[1].second`` to ``product_low``), hold met.
+- Global routing with Metal3 at 0.25 and Metal5 at 0.05: no overflow
+  (Metal3 58%, Metal5 38% used). Setup after its repair -0.010 ns on the
+  LEF layer RC.
+- Detailed routing: 0 violations, two antenna rounds (40, then 7 nets).
+  Extracted: -2.075 ns at slow, 300 electrical misses.
+- ECO: 621 endpoints, 2,928 nets routed again, 172 antenna nets repaired.
+- Full sign-off (``signoff run signoff/fte_top.toml --record``, main DRC
+  rules only): SIGNOFF FAIL. DRC, LVS, routing, antenna, grid, macros,
+  clocks, crossings, equivalence and gate simulation pass. Open: setup
+  -2.245 ns at slow (338 of 9,178 endpoints), hold +0.012 ns; 169 slews
+  (the test_mode net, held by case analysis, is left out by repair); VSS
+  drop 1.12%; 16 lockup latches not listed under [[allow]]; the lane's run
+  is OPEN. Power 193.4 mW.
+- The global route's estimate was 2 ns optimistic against extraction; the
+  lane trial with correlated layer RC (runs/fte_lane_adder_trial.rst) shows
+  the fix.
+
+Earlier run
+-----------
 
 The top was rebuilt on the routed lane's views (slow, typical and fast, each
 written in a session of its own) and taken through its clock tree, repair at

@@ -84,6 +84,11 @@ lef = "build/fte_lane/fte_lane.lef"
 gds = "build/fte_lane/final.gds"
 lib = { slow = "build/fte_lane/fte_lane_slow_1p08V_125C.lib", typical = "build/fte_lane/fte_lane_typ_1p20V_25C.lib", fast = "build/fte_lane/fte_lane_fast_1p32V_m40C.lib" }
 
+# The kit's main DRC rules only: with the extra rules a die of this size
+# takes over an hour. A release run above 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
 # power over the window with all four lanes iterating while the transform runs
 [power]
 workload = "test=workload"

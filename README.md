@@ -13,9 +13,12 @@ TAP.
 
 The design is **not signed off**. The lane is routed, streamed to GDS and
 signed off in full: **SIGNOFF OPEN**, 26 checks passed, with setup
-(-0.141 ns at slow) and 23 SRAM input slews open (runs/fte_lane_route.rst). The top has its clock tree and timing repair, but
-its global routing overflows, so it has no routed database, GDS or sign-off
-run yet (runs/fte_top_route.rst). The RTL is frozen as of commit 07eaeac
+(-0.141 ns at slow) and 23 SRAM input slews open (runs/fte_lane_route.rst). The top is routed (no global-route
+overflow, 0 router violations), streamed to GDS and run through the full
+sign-off once at commit b752596: **SIGNOFF FAIL**, recorded in
+runs/signoff.csv, with setup -2.245 ns at slow, 169 slews, VSS drop 1.12%
+and 16 unlisted lockup latches open (signoff/pending,
+runs/fte_top_route.rst). The RTL is frozen as of commit 07eaeac
 (plan, RTL freeze).
 
 ## Targets and results
@@ -26,8 +29,8 @@ run yet (runs/fte_top_route.rst). The RTL is frozen as of commit 07eaeac
 | lane, routed, full sign-off | SIGNOFF PASS | OPEN: 26 passed; slack, electrical open | runs/fte_lane_route.rst, runs/signoff.csv |
 | lane setup and hold, every mode, three corners | 0 | setup -0.141 ns at slow (func, capture, bist), hold +0.094 ns at fast | lane sign-off run |
 | lane DRC, LVS, routing, antennas, IR drop, power | clean, clean, 0, none, 0.6% | 0 markers, clean, 0 violations, none, 0.056%, 34.6 mW | lane sign-off run |
-| top, routed, full sign-off | SIGNOFF PASS | not run: global routing overflows (25,133) | runs/fte_top_route.rst |
-| top setup after repair, placement estimate | 0 | -3.40 ns at slow, hold met | runs/fte_top_route.rst |
+| top, routed, full sign-off | SIGNOFF PASS | FAIL at b752596: DRC, LVS, routing, antenna, clocks, crossings pass; slack, electrical, ir, structure, levels open | runs/fte_top_route.rst, runs/signoff.csv |
+| top setup and hold, sign-off | 0 | setup -2.245 ns at slow, hold +0.012 ns | top sign-off run, b752596 |
 | core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | 1.155 ns, 3.82 ns at slow (routed lane, repaired top, flat timing script) | runs/fte_top_route.rst |
 | lane clock | insertion at most 1.8 ns | 1.72 ns (view), mean arrival 1.63 ns, skew 0.204 ns | lane sign-off run |
 | starting utilization | lane 52%, top own area 54% | lane 52.5% (56.2% routed), top 54.1% | scripts/check_floorplan.tcl |
