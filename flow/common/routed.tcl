@@ -11,9 +11,26 @@ set signal_wire_rc {2.07e-3 1.73e-4}
 set clock_wire_rc {2.49e-3 1.45e-4}
 array set rc_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
 
+# Global routing estimates read each layer's RC. The technology LEF gives
+# Metal2 to Metal5 5.15e-4 kohm/um and about 9.2e-5 pF/um at minimum width,
+# so those layers are scaled to the correlated signal values, and the thick
+# layers by the same factors.
+set lef_layer_rc {5.15e-4 9.2e-5}
+
+proc layer_rc {layer} {
+  set width [ord::dbu_to_microns [$layer getWidth]]
+  set resistance [expr {[$layer getResistance] / $width / 1000.0}]
+  set capacitance [expr {[$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]}]
+  return [list $resistance $capacitance]
+}
+
 rename read_constraints read_placed_constraints
 proc read_constraints {} {
   read_placed_constraints
+  lassign $::signal_wire_rc signal_resistance signal_capacitance
+  lassign $::lef_layer_rc lef_resistance lef_capacitance
+  set resistance_factor [expr {$signal_resistance / $lef_resistance}]
+  set capacitance_factor [expr {$signal_capacitance / $lef_capacitance}]
   foreach corner $::corners {
     set scale $::rc_scale($corner)
     set corner_args [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
@@ -21,6 +38,15 @@ proc read_constraints {} {
       lassign $values resistance capacitance
       set_wire_rc $kind {*}$corner_args -resistance [expr {$resistance * $scale}] \
         -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getRoutingLevel] < 1} {
+        continue
+      }
+      lassign [layer_rc $layer] resistance capacitance
+      set_layer_rc -layer [$layer getName] {*}$corner_args \
+        -resistance [expr {$resistance * $resistance_factor * $scale}] \
+        -capacitance [expr {$capacitance * $capacitance_factor * $scale}]
     }
   }
 }

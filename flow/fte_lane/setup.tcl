@@ -24,3 +24,7 @@ set signal_layers Metal2-Metal5
 
 # abstract for the top, written from the built clock tree
 set abstract_stage cts
+
+# trial: prefix carry networks and the depth-first script
+set level_adder_map han-carlson.v
+set level_abc_script abc_depth.script
