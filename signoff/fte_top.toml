@@ -102,6 +102,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped at floorplan and chains stitched by placement; the RTL declares the ports with outputs tied low"
 
+# lockup latches and reserved result bits
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1, reset tied high), one wherever a chain passes between the core clock tree and the ring clock mux branch, so that shift holds across the skew between the two branches"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[53]", "res_data[54]", "res_data[55]", "res_data[62]", "res_data[63]"]
+reason = "reserved bits of the result word, which the lanes drive low and the collector passes on"
+
 # resets
 # The raw core reset also clears the TAP's test_mode flop, so that a
 # functional reset always brings the reset synchronizers back into use.

@@ -30,10 +30,13 @@ while {$eco_round < $eco_rounds && [set eco_violations [violating_endpoints]] > 
   # resizer (signal 11 in its slew estimate).
   remove_fillers
   global_route -start_incremental
-  # Nets that the ECO adds are only estimated here, and long ones into SRAM
-  # pins came out over the macros' slew limit, so repair aims 30% below
-  # the limits.
-  repair_design -slew_margin 30 -cap_margin 30
+  # Nets that the ECO adds have no parasitics here (EST-0027), so repair
+  # takes them as short. A 30% margin on the limits made it buffer nets
+  # that met them, and its small buffers then drove long routed wires into
+  # SRAM pins and across the top. Repair now aims at the limits, with
+  # nothing smaller than buf_4.
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   detailed_placement

@@ -78,3 +78,11 @@ unsuppress_message STA 1521
 if {[llength [get_clocks -quiet ring_clk]]} {
   set_disable_timing -from A1 -to X $ring_mux
 }
+
+# test_mode net to the lanes
+# Every mode holds test_mode at the TAP flop's output, so repair would never
+# buffer this net across the die. It is repaired here with the hold lifted.
+set test_mode_register [get_fanin -to [get_pins u_lane0/test_mode] -startpoints_only -flat -trace_arcs all]
+set test_mode_pin [get_pins -of_objects [get_cells -of_objects $test_mode_register] -filter "direction == output"]
+unset_case_analysis $test_mode_pin
+repair_design

@@ -110,6 +110,9 @@ class Level:
     def forward(self, net, inverted=False):
         reached = []
         for load, pin in self.loads.get(net, []):
+            # antenna diodes have no output and carry no signal
+            if load != 'port' and not outputs[load.cell]:
+                continue
             if load != 'port' and load.cell in buffers:
                 _, output, inverts = buffers[load.cell]
                 reached.extend(self.forward(self.pin_net(load, output), inverted != inverts))
