@@ -2,9 +2,7 @@ fte_lane: trial with Han-Carlson carry networks
 ================================================
 
 A trial of the lane, built from commit b752596 in a folder of its own with
-three settings changed. The committed lane does not use them yet, because
-the top's routed database of this session rests on the lane's views
-without them.
+three settings changed.
 
 - ``flow/fte_lane/setup.tcl``: ``level_adder_map han-carlson.v`` and
   ``level_abc_script abc_depth.script``, the top's synthesis settings of
@@ -97,5 +95,6 @@ With the layer RC correlated, the global route's estimate lies within
 0.6 ns of the extracted figure, on the safe side, where it was 2.1 ns
 optimistic.
 
-The trial is not yet the committed lane: adopting it means rebuilding the
-top on its views.
+Both settings of the second trial are now the lane's own (commit fa02f35),
+and its build was taken over unchanged up to the detailed route. Its final
+stage was run again with the new ECO, see runs/fte_lane_route.rst.

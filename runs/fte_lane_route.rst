@@ -1,6 +1,64 @@
 fte_lane to GDS and its first full sign-off
 ===========================================
 
+Current build (flow of commit 81e684b)
+--------------------------------------
+
+The lane is now synthesized with Han-Carlson carry networks and the
+depth-first ABC script, as the top is, and its global route reads layer RC
+correlated to the kit's extraction (runs/fte_lane_adder_trial.rst). The ECO
+no longer repairs to a 30% margin and uses no buffer below ``buf_4``. Its
+round on the routed lane repaired three fanout and one capacitance misses
+with three buffers and mended seven hold endpoints with five, where the old
+ECO had buffered 32 nets and left SRAM inputs over their slew limit.
+
+``signoff run signoff/fte_lane.toml --record`` on this build gave
+**SIGNOFF OPEN**: 27 checks passed and ``electrical`` is open with one pin.
+Setup and hold are met in every mode at both corners. An earlier run of the
+same build also failed ``slack``, only because ``signoff/pending`` still
+listed the old setup miss, and the row was removed before the recorded
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (07eaeac)
+     - now
+   * - synthesized cells (signoff count), cell area after routing
+     - 17,161, 274,909 um2
+     - 17,585, 282,843 um2
+   * - utilization at floorplan (own check), after routing
+     - 52.5%, 56.2%
+     - 53.4%, 57.0%
+   * - setup slack, slow corner, sign-off
+     - -0.141 ns
+     - +0.358 ns
+   * - hold slack, sign-off
+     - +0.094 ns
+     - +0.050 ns
+   * - setup after the ECO, flow's own extraction
+     - -0.473 ns
+     - +0.163 ns
+   * - electrical misses
+     - 23 SRAM input slews
+     - ``place3767/X`` at 300.1 fF against 300 fF
+   * - power over the workload window, wire length
+     - 34.6 mW, 1,011,000 um
+     - 35.3 mW, 1,044,050 um
+   * - static IR drop, each rail
+     - 0.056%
+     - 0.05%
+
+The remaining miss is a buffer from placement whose net the ECO's repair
+measured at exactly its limit on the flow's extraction. Sign-off's own
+extraction reads 0.1 fF more. A repair margin of a few percent on
+capacitance alone would cover it. It was not run, because the lane's views
+would change under the top's run of this session.
+
+The figures below are those of the previous build (RTL as of commit
+07eaeac, the ECO with a 30% margin).
+
 The lane was taken from its clock tree to a routed, filled and streamed
 layout with the stages in ``flow/routed.mk`` and then signed off in full with
 ``signoff run signoff/fte_lane.toml --record``. The recorded verdict is

@@ -26,13 +26,13 @@ runs/fte_top_route.rst). The RTL is frozen as of commit 07eaeac
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, commit 255ee81 |
-| lane, routed, full sign-off | SIGNOFF PASS | OPEN: 26 passed; slack, electrical open | runs/fte_lane_route.rst, runs/signoff.csv |
-| lane setup and hold, every mode, three corners | 0 | setup -0.141 ns at slow (func, capture, bist), hold +0.094 ns at fast | lane sign-off run |
-| lane DRC, LVS, routing, antennas, IR drop, power | clean, clean, 0, none, 0.6% | 0 markers, clean, 0 violations, none, 0.056%, 34.6 mW | lane sign-off run |
+| lane, routed, full sign-off | SIGNOFF PASS | OPEN: 27 passed; electrical open (one pin at 300.1 fF against 300) | runs/fte_lane_route.rst, runs/signoff.csv |
+| lane setup and hold, every mode, three corners | 0 | setup +0.358 ns at slow, hold +0.050 ns | lane sign-off run, flow of 81e684b |
+| lane DRC, LVS, routing, antennas, IR drop, power | clean, clean, 0, none, 0.6% | 0 markers, clean, 0 violations, none, 0.05%, 35.3 mW | lane sign-off run, flow of 81e684b |
 | top, routed, full sign-off | SIGNOFF PASS | FAIL at b752596: DRC, LVS, routing, antenna, clocks, crossings pass; slack, electrical, ir, structure, levels open | runs/fte_top_route.rst, runs/signoff.csv |
 | top setup and hold, sign-off | 0 | setup -2.245 ns at slow, hold +0.012 ns | top sign-off run, b752596 |
 | core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | 1.155 ns, 3.82 ns at slow (routed lane, repaired top, flat timing script) | runs/fte_top_route.rst |
-| lane clock | insertion at most 1.8 ns | 1.72 ns (view), mean arrival 1.63 ns, skew 0.204 ns | lane sign-off run |
+| lane clock | insertion at most 1.8 ns | 1.72 ns (view), mean arrival 1.63 ns, skew 0.204 ns; not yet read again on the current build | lane sign-off run of the 07eaeac build |
 | starting utilization | lane 52%, top own area 54% | lane 52.5% (56.2% routed), top 54.1% | scripts/check_floorplan.tcl |
 | channels between lanes | at most 40 um | 33.12 um | scripts/check_floorplan.tcl |
 | scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,022/1,022/1,022/1,021 with 16 lockup latches; shift and capture pass on the routed lane netlist (before its second ECO) with the repaired top netlist | tests/scan, runs/fte_top_route.rst |
