@@ -453,8 +453,8 @@ Measured outline
 
 The outlines below are measured from the databases, with the utilization
 behind them, and they fix the die area as a target. The lane's figures are
-from its routed database in the first full sign-off run, the top's from its
-floorplan with the depth-first synthesis.
+from its routed database in the recorded sign-off run of the current build,
+the top's from its floorplan with the depth-first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -466,12 +466,12 @@ floorplan with the depth-first synthesis.
    * - ``fte_lane``
      - 809.76 x 1,262.52 um (1.022 mm2)
      - 801.12 x 1,254.96 um (1.005 mm2)
-     - 52.5% at floorplan, 56.2% routed (19,248 cells, 274,909 um2, and
+     - 53.4% at floorplan, 57.0% routed (18,894 cells, 282,843 um2, and
        290,210 um2 of SRAMs)
    * - ``fte_top``
      - 3,347.04 x 1,678.32 um (5.617 mm2)
      - 3,338.40 x 1,670.76 um (5.578 mm2)
-     - 54.1% of the own area (1,488,312 um2) at floorplan, with 539,183 um2
+     - 52.5% of the own area (1,488,312 um2) at floorplan, with 515,903 um2
        of cells and 266,081 um2 of SRAMs
 
 Clock tree

@@ -33,11 +33,11 @@ runs/fte_top_route.rst). The RTL is frozen as of commit 07eaeac
 | top setup and hold, sign-off | 0 | setup -2.245 ns at slow, hold +0.012 ns | top sign-off run, b752596 |
 | core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | 1.155 ns, 3.82 ns at slow (routed lane, repaired top, flat timing script) | runs/fte_top_route.rst |
 | lane clock | insertion at most 1.8 ns | 1.72 ns (view), mean arrival 1.63 ns, skew 0.204 ns; not yet read again on the current build | lane sign-off run of the 07eaeac build |
-| starting utilization | lane 52%, top own area 54% | lane 52.5% (56.2% routed), top 54.1% | scripts/check_floorplan.tcl |
+| starting utilization | lane 52%, top own area 54% | lane 53.4% (57.0% routed), top 52.5% at floorplan | scripts/check_floorplan.tcl |
 | channels between lanes | at most 40 um | 33.12 um | scripts/check_floorplan.tcl |
 | scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,022/1,022/1,022/1,021 with 16 lockup latches; shift and capture pass on the routed lane netlist (before its second ECO) with the repaired top netlist | tests/scan, runs/fte_top_route.rst |
 | March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass on the routed lane netlist (before its second ECO) with the repaired top netlist, MBIST_STATUS 0xD555555555 | tests/mbist |
-| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,927, top 30,530 | synthesis reports |
+| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 27,901 | synthesis reports |
 | coverage, lines and branches | 90% | lane 100% / 100% (97.7% / 96.1% from the top bench alone); top 99.5% / 99.2% | sign-off coverage check |
 | mutants | 26 of 30, 14 of 20 in control | lane 26 / 17; top 27 / 15 (second draw 29 / 20) | sign-off mutants check |
 
