@@ -1,6 +1,97 @@
 fte_top: routed, streamed and signed off once
 =============================================
 
+Run of commit b21fb03 on the lane's current views
+-------------------------------------------------
+
+.. image:: fte_top_final.png
+
+The top was built again from its floorplan on the views of the current lane
+(runs/fte_lane_route.rst), with four changes against the run below:
+
+- The global route's estimates read layer RC correlated to the kit's
+  extraction, as the lane's do. Setup read there is now about 0.5 ns
+  pessimistic against the extracted figure, where it was 2 ns optimistic.
+- The ECO repairs to the real limits, with no buffer smaller than
+  ``buf_4``. The old 30% margin had buffered 435 nets on estimated wires.
+- The test_mode net from the TAP flop to the lanes is repaired after the
+  tree, with its case analysis lifted for that step only.
+- The southmost TopMetal2 strap of each rail is 22 um (VSS) and 18 um (VDD)
+  wide, with a TopVia2 array at every TopMetal1 crossing. A static model of
+  the grid showed that half of the drop at the lanes ran along their
+  TopMetal1 straps, and most of the rest through the two cuts at each lane
+  strap and along the 4 um strap into the taps.
+
+The structure check's lockup latches and reserved result bits are now listed
+under ``[[allow]]``.
+
+``signoff run signoff/fte_top.toml --record`` (main DRC rules only, as
+before) gave **SIGNOFF OPEN**: 27 checks pass, DRC, LVS, routing, antenna,
+grid, IR drop, power (196.2 mW), structure, crossings, clocks, equivalence and
+gate simulation among them. Open are slack, electrical, and levels, since the
+lane's own run is OPEN. The figures are in runs/signoff.csv and the misses in
+signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (setup at slow unless noted)
+     - run of b752596
+     - run of b21fb03
+   * - repair after the tree
+     - -1.354 ns
+     - -0.915 ns
+   * - global route, before and after its repair
+     - -0.010 ns after (LEF layer RC)
+     - -2.315 ns, -1.683 ns
+   * - detailed route, extracted; electrical misses
+     - -2.075 ns; 300
+     - -1.191 ns; 125
+   * - ECO: endpoints, nets routed again, time
+     - 621, 2,928, 128 min
+     - 196, 1,485, 54 min
+   * - after the ECO, flow's extraction; electrical misses
+     - -2.595 ns; not counted
+     - -1.235 ns, hold +0.047 ns at fast; 45
+   * - sign-off setup (func), hold
+     - -2.245 ns, +0.012 ns
+     - -1.005 ns (67 of 9,174 endpoints), +0.068 ns
+   * - sign-off electrical misses at slow
+     - 169
+     - 38 (5 slews, 33 capacitances)
+   * - sign-off static drop, VSS and VDD
+     - 1.12%, under 1%
+     - 0.78%, 0.80%
+
+The worst functional path is still the transform's complex multiply, from
+``u_xform.g_unit[1].operand`` to ``product_low``, two signed products and
+their sum in one cycle. A synthesis trial with Yosys's radix-4 Booth
+multipliers made it 0.76 ns longer without wires, because each product then
+gets its own final adder. About 2.9 ns of that path's 8 ns are buffers that
+ABC inserts, which a later trial should look at. In capture mode sign-off
+also finds ``ring_in_data`` into ``u_ring_node.fifo_data`` at -1.638 ns
+(232 endpoints).
+
+Own checks on the final netlists and databases (``make own-final``):
+
+- Scan: 16 chains shift, load, capture and unload through the top ports, top
+  chains 1,022/1,022/1,022/1,021 with 16 lockup latches, lane chains
+  515/515/515. The structure check had failed the first final netlist on 24
+  false faults, counting the antenna diodes on the lane scan nets as chain
+  loads. It now passes over cells without outputs.
+- March C- through the TAP: all 19 memories pass, MBIST_STATUS
+  0xD555555555.
+- Four-state reset check: pass.
+- check_floorplan on both final databases: pass (top 52.5%, widest channel
+  33.12 um, lane 53.4%).
+- Flat timing on both netlists and each level's extracted parasitics:
+  FAIL. Insertion 3.66 ns at slow (limit 5.1), flat skew 1.013 ns (limit
+  0.6, the top's own 0.388 ns and each lane's 0.273 ns), setup -1.235 ns
+  in func and bist and -2.329 ns in capture, and hold -0.020 ns at fast on
+  nine lane outputs into the top's slice flops (``u_lane2`` ``res_data`` to
+  ``slice_res_data[135]``), which the top's own run on the lane's view
+  reads at +0.047 ns.
+
 Run of commit b752596 on the lane's views of 07eaeac
 -----------------------------------------------------
 

@@ -92,3 +92,30 @@ area after the stage, macros aside.
      - 25,133
      -
      -
+   * - fte_top_route (first full sign-off)
+     - fte_top, 07eaeac, flow b752596
+     - routed, GDS, sign-off FAIL
+     - -2.245
+     -
+     - +0.012
+     - 0
+     - 0
+     - 620,597
+   * - fte_lane_route (prefix adders, correlated layer RC, new ECO)
+     - fte_lane, 07eaeac, flow 81e684b
+     - routed, GDS, sign-off OPEN (27 passed)
+     - +0.358
+     -
+     - +0.050
+     - 0
+     - 0
+     - 282,843
+   * - fte_top_route (wide south straps, new ECO)
+     - fte_top, 07eaeac, flow b21fb03
+     - routed, GDS, sign-off OPEN (27 passed)
+     - -1.638 (capture), -1.005 (func)
+     -
+     - +0.068
+     - 0
+     - 0
+     - 633,530

@@ -11,15 +11,15 @@ TAP.
 
 ![fte_lane routed](runs/fte_lane_final.png)
 
-The design is **not signed off**. The lane is routed, streamed to GDS and
-signed off in full: **SIGNOFF OPEN**, 26 checks passed, with setup
-(-0.141 ns at slow) and 23 SRAM input slews open (runs/fte_lane_route.rst). The top is routed (no global-route
-overflow, 0 router violations), streamed to GDS and run through the full
-sign-off once at commit b752596: **SIGNOFF FAIL**, recorded in
-runs/signoff.csv, with setup -2.245 ns at slow, 169 slews, VSS drop 1.12%
-and 16 unlisted lockup latches open (signoff/pending,
-runs/fte_top_route.rst). The RTL is frozen as of commit 07eaeac
-(plan, RTL freeze).
+The design is **not signed off**. Both levels are routed, streamed to GDS
+and signed off in full with the flow of commit b21fb03, and both runs are
+recorded in runs/signoff.csv. The lane is **SIGNOFF OPEN** with 27 checks
+passed and one output at 300.1 fF against its 300 fF limit
+(runs/fte_lane_route.rst). The top is **SIGNOFF OPEN** with 27 checks
+passed and setup (-1.005 ns at slow in the transform's complex multiply,
+-1.638 ns in capture), 38 electrical misses and the lane's open run left
+(runs/fte_top_route.rst, signoff/pending). The RTL is frozen as of commit
+07eaeac (plan, RTL freeze).
 
 ## Targets and results
 
@@ -29,14 +29,15 @@ runs/fte_top_route.rst). The RTL is frozen as of commit 07eaeac
 | lane, routed, full sign-off | SIGNOFF PASS | OPEN: 27 passed; electrical open (one pin at 300.1 fF against 300) | runs/fte_lane_route.rst, runs/signoff.csv |
 | lane setup and hold, every mode, three corners | 0 | setup +0.358 ns at slow, hold +0.050 ns | lane sign-off run, flow of 81e684b |
 | lane DRC, LVS, routing, antennas, IR drop, power | clean, clean, 0, none, 0.6% | 0 markers, clean, 0 violations, none, 0.05%, 35.3 mW | lane sign-off run, flow of 81e684b |
-| top, routed, full sign-off | SIGNOFF PASS | FAIL at b752596: DRC, LVS, routing, antenna, clocks, crossings pass; slack, electrical, ir, structure, levels open | runs/fte_top_route.rst, runs/signoff.csv |
-| top setup and hold, sign-off | 0 | setup -2.245 ns at slow, hold +0.012 ns | top sign-off run, b752596 |
-| core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | 1.155 ns, 3.82 ns at slow (routed lane, repaired top, flat timing script) | runs/fte_top_route.rst |
+| top, routed, full sign-off | SIGNOFF PASS | OPEN: 27 passed (DRC main rules, LVS, routing, antenna, IR drop among them); slack, electrical, levels open | runs/fte_top_route.rst, runs/signoff.csv |
+| top setup and hold, sign-off | 0 | setup -1.005 ns at slow (func), -1.638 ns (capture), hold +0.068 ns | top sign-off run, b21fb03 |
+| top static IR drop, power | 1.0% of the top's share | VSS 0.78%, VDD 0.80%, 196.2 mW | top sign-off run, b21fb03 |
+| core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | 1.013 ns, 3.66 ns at slow (both final netlists and extracted parasitics, flat timing script); flat hold -0.020 ns at fast on nine lane outputs | runs/fte_top_route.rst |
 | lane clock | insertion at most 1.8 ns | 1.72 ns (view), mean arrival 1.63 ns, skew 0.204 ns; not yet read again on the current build | lane sign-off run of the 07eaeac build |
 | starting utilization | lane 52%, top own area 54% | lane 53.4% (57.0% routed), top 52.5% at floorplan | scripts/check_floorplan.tcl |
 | channels between lanes | at most 40 um | 33.12 um | scripts/check_floorplan.tcl |
-| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,022/1,022/1,022/1,021 with 16 lockup latches; shift and capture pass on the routed lane netlist (before its second ECO) with the repaired top netlist | tests/scan, runs/fte_top_route.rst |
-| March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass on the routed lane netlist (before its second ECO) with the repaired top netlist, MBIST_STATUS 0xD555555555 | tests/mbist |
+| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,022/1,022/1,022/1,021 with 16 lockup latches; shift, capture and unload pass on both final netlists | tests/scan, runs/fte_top_route.rst |
+| March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass on both final netlists, MBIST_STATUS 0xD555555555 | tests/mbist |
 | cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 27,901 | synthesis reports |
 | coverage, lines and branches | 90% | lane 100% / 100% (97.7% / 96.1% from the top bench alone); top 99.5% / 99.2% | sign-off coverage check |
 | mutants | 26 of 30, 14 of 20 in control | lane 26 / 17; top 27 / 15 (second draw 29 / 20) | sign-off mutants check |
@@ -70,7 +71,7 @@ Every stage writes a database under `build/` and reruns only when the content
 of its inputs changes.
 
     make lane-final lane-gds lane-views   # fte_lane to a routed, extracted database, GDS and timing views
-    make top-final top-gds                # fte_top on the lane's views (global routing overflows today)
+    make top-final top-gds                # fte_top on the lane's views
     make signoff              # both levels to GDS from a clean checkout, both full sign-off runs, own checks
     make own-final            # scan, BIST, four-state, floorplan and flat timing checks on the final files
     make lane-synth FIT_WIDTH=18   # a trial width in a folder of its own
@@ -92,7 +93,7 @@ placement and holds it to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`) and to its constraints (`signoff run
 --early`), runs the early sign-off on the top's synthesized netlist, and runs
 the model check and the four-state reset check. It ends with a line of the
-form `N passed, N failed`; the last run (commit 9fc067b) gave 24 passed,
+form `N passed, N failed`; the last run (commit 466ede4) gave 24 passed,
 0 failed in about 25 minutes beside other runs.
 
 ## Open items
@@ -100,20 +101,24 @@ form `N passed, N failed`; the last run (commit 9fc067b) gave 24 passed,
 Every sign-off item that is not met stands in `signoff/pending` with its
 figure. Beyond those:
 
-- The top's global routing overflows: placement spread top cells down the
-  channels between the lanes, and the lane abstract leaves them no
-  horizontal layer but TopMetal2. The floorplan now blocks the channels for
-  placement, which cut the overflow of a ten-iteration trial from 25,133 to
-  2,974 and took the top's setup after repair from -3.40 to -1.70 ns. The
-  top's global routing with it had not finished in this session.
-- Top setup is -3.40 ns after repair on placement estimates; the transform's
-  cells spread along the 3.3 mm spine. The top's own flat skew is 0.68 ns.
-- The lane's worst setup paths are 40- and 42-bit ripple-carry chains in the
-  accumulators and the divider. The depth-first ABC script fixes that at the
-  top, but at the lane it costs 12.7% of cell area, more than its 52%
-  floorplan target allows.
-- SRAM input slews in the lane: a 30% slew margin in the ECO's repair made
-  them worse (12 to 23 pins at slow); the drivers need sizing instead.
+- The top's worst setup path is the transform's complex multiply, two
+  signed products and their sum in one cycle. Radix-4 Booth multipliers made
+  it 0.76 ns longer in a synthesis trial. About 2.9 ns of the path are
+  buffers inserted by ABC, which is the next trial.
+- Flat timing fails the 0.6 ns skew limit (1.013 ns) and finds hold
+  -0.020 ns at fast from lane outputs into the top's slice flops, where the
+  top's run on the lane's view reads +0.047 ns. The top's hold margin on
+  those flops needs to cover that difference.
+- The lane's 300.1 fF output needs a small capacitance margin in the ECO,
+  and the transform SRAM outputs at the top drive up to 80 fF against 64.
+  Neither was run, since each changes the lane's views or the top's ECO.
+- The sign-off reads each lane's current at mid-height of its TopMetal1
+  straps. Wider lane straps (6 um) brought the drop at the lanes to 0.68% in a
+  static model of the earlier top grid, without the wide south straps that
+  now give 0.78%, so they would add margin at the lane's next rebuild.
+- `flow/fte_lane/setup.tcl` still labels its adder settings as a trial. The
+  comment changes with the lane's next rebuild, because a changed input
+  reruns every stage after synthesis.
 - `make signoff` has not been run end to end from a clean checkout; its steps
   were run one by one.
 - `scripts/check_floorplan.tcl` counts only `sg13g2_sdfrbpq_*` as scan flops
