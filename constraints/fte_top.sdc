@@ -130,6 +130,15 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max $ring_budget [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out_*]
 
+# In capture the tester holds the ring inputs from the last shift edge until
+# after the capture edge, because ring_clk is stopped and the ring has no
+# clock of its own to launch them at speed. Their paths into the ring flops
+# are bound by one ring period instead of one clk period. The scan testbench
+# asserts that the inputs stay still through every capture cycle.
+if {$mode eq "capture"} {
+  set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_in_*]
+}
+
 # TAP, 40% of tck
 set tap_budget [expr {0.4 * $tap_period}]
 set_input_delay {*}$tap_outside -max $tap_budget [get_ports {tms tdi}]

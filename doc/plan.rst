@@ -365,6 +365,13 @@ notes require ``trst_n`` at power-up.
      - 8.333 ns
      - memories on their BIST ports, engine idle
 
+In capture, ``ring_clk`` is stopped and the tester holds ``ring_in_*`` from
+the last shift edge until after the capture edge, so those inputs launch
+nothing at speed. The SDC keeps their 40% budget and bounds their paths to
+the ring flops by one ring period (40 ns) in that mode alone. The scan
+simulation drives them with new random values on every shift cycle and
+fails if a capture edge sees them changed.
+
 Test
 ----
 
@@ -572,4 +579,11 @@ off from it once, and coverage reaches 100% of lines and branches at
 the lane and 99.5% and 99.2% at the top, with each exclusion's reason in the
 sign-off configuration. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
+
+One change has been made since. The transform's complex multiply formed two
+17 x 9 products and their sum in one cycle, which missed setup by 1.005 ns
+at slow in the top's full sign-off run of the flow of commit b21fb03. Each
+unit now registers its four partial products apart and sums them with the
+rounding constant in the next cycle, into the same ``unit_sum``, so the
+results and their timing in cycles are unchanged.
 

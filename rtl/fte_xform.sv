@@ -583,8 +583,10 @@ module fte_xform (
     logic signed [8:0]  first_high;
     logic signed [8:0]  second_low;
     logic signed [8:0]  second_high;
-    logic signed [26:0] product_low;
-    logic signed [26:0] product_high;
+    logic signed [25:0] product_low_re;
+    logic signed [25:0] product_low_im;
+    logic signed [25:0] product_high_re;
+    logic signed [25:0] product_high_im;
     logic               round;
     logic [19:0]        shifted;
 
@@ -648,17 +650,25 @@ module fte_xform (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        product_low <= '0;
-        product_high <= '0;
+        product_low_re <= '0;
+        product_low_im <= '0;
+        product_high_re <= '0;
+        product_high_im <= '0;
         round <= 1'b0;
         unit_sum[u] <= '0;
         unit_result[u] <= '0;
         unit_parts[u] <= '0;
       end else begin
-        product_low <= a_re * first_low + a_im * second_low;
-        product_high <= a_re * first_high + a_im * second_high;
+        // The four partial products are registered apart and summed in the
+        // next cycle, because two products and their sum in one cycle missed
+        // setup by 1 ns at the slow corner.
+        product_low_re <= a_re * first_low;
+        product_low_im <= a_im * second_low;
+        product_high_re <= a_re * first_high;
+        product_high_im <= a_im * second_high;
         round <= transform_active | (u == 0);
-        unit_sum[u] <= (35'(product_high) <<< 8) + 35'(product_low) + (round ? 35'd8192 : 35'd0);
+        unit_sum[u] <= ((35'(product_high_re) + 35'(product_high_im)) <<< 8)
+                       + 35'(product_low_re) + 35'(product_low_im) + (round ? 35'd8192 : 35'd0);
         unit_result[u] <= saturate(shifted);
         unit_parts[u] <= {unit_result[u], unit_parts[u][47:16]};
       end

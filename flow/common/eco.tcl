@@ -4,6 +4,13 @@
 set eco_rounds 1
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
+set eco_design_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Sign-off reads about 11% more wire capacitance than the flow's
+# extraction, and the SRAMs' output limit of 64 fF binds at typical, a
+# corner that the ECO does not load. Pins over their slew or capacitance
+# limit on parasitics scaled by this factor are mended as well.
+set eco_limit_scale 1.2
 
 proc placement_snapshot {} {
   set snapshot [dict create]
@@ -21,8 +28,95 @@ proc violating_endpoints {} {
   return $count
 }
 
+# Pins over a slew or capacitance limit, as report_check_types lists them
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: unparsed limit line '$line'"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The driver of each pin's net that has a stronger drive of its own
+# function, or the net itself where the driver is a macro
+proc limit_repairs {pins} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  set nets [dict create]
+  foreach name $pins {
+    # The database keeps brackets escaped in instance names alone.
+    set separator [string last / $name]
+    set inst_name [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$separator - 1}]]]
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$separator + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      puts "eco: pin $name not found, left alone"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict set nets [$net getName] $driver
+    } elseif {[set stronger [stronger_master [$master getName]]] ne ""} {
+      dict set drivers [$inst getName] $stronger
+    }
+  }
+  return [list $drivers $nets]
+}
+
+proc stronger_master {name} {
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $name -> base drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set candidate [$master getName]
+      if {![regexp "^${base}_(\[0-9\]+)\$" $candidate -> size] || $size <= $drive} {
+        continue
+      }
+      if {$candidate in $::eco_design_dont_use || $candidate in $::repair_dont_use} {
+        continue
+      }
+      if {$best eq "" || $size < $best_drive} {
+        set best $candidate
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
+# Drivers and macro nets to mend, read on scaled parasitics before any edit
+# so that the true ones can be read again over the same netlist
+foreach corner $corners {
+  exec python3 $::env(FLOW_DIR)/common/scale_spef.py $results/droute_extracted_$corner.spef \
+    $results/eco_limits_$corner.spef $eco_limit_scale
+}
+read_level_parasitics eco_limits
+lassign [limit_repairs [limit_violators]] eco_drivers eco_macro_nets
+read_level_parasitics droute_extracted
+puts "eco: [dict size $eco_drivers] drivers to size up and [dict size $eco_macro_nets] macro nets to buffer"
+
 set eco_round 0
-while {$eco_round < $eco_rounds && [set eco_violations [violating_endpoints]] > 0} {
+while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] > 0 || [dict size $eco_drivers] > 0
+                                    || [dict size $eco_macro_nets] > 0)} {
   incr eco_round
   puts "eco round $eco_round: $eco_violations violating endpoints"
   set before [placement_snapshot]
@@ -31,13 +125,27 @@ while {$eco_round < $eco_rounds && [set eco_violations [violating_endpoints]] > 
   remove_fillers
   global_route -start_incremental
   # Nets that the ECO adds have no parasitics here (EST-0027), so repair
-  # takes them as short. A 30% margin on the limits made it buffer nets
-  # that met them, and its small buffers then drove long routed wires into
-  # SRAM pins and across the top. Repair now aims at the limits, with
-  # nothing smaller than buf_4.
-  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  # takes them as short, and its small buffers then drove long routed
+  # wires into SRAM pins and across the top. Nothing smaller than buf_4 is
+  # used. With buf_1 and buf_2 barred, repair took the delay cells as its
+  # smallest buffers and put 2 ns on data paths, so those are barred too
+  # until hold repair.
+  set_dont_use $eco_design_dont_use
+  dict for {name master} $eco_drivers {
+    replace_cell $name $master
+  }
+  set buffer_count 0
+  dict for {name driver} $eco_macro_nets {
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -net $name -buffer_cell sg13g2_buf_4 -buffer_name eco_limit_buffer_$buffer_count \
+      -net_name eco_limit_net_$buffer_count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr buffer_count
+  }
+  set eco_drivers {}
+  set eco_macro_nets {}
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+  unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   detailed_placement
 

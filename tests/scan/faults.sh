@@ -49,6 +49,9 @@ expect swapped_order "FAULT flush load chain 2 " env OUT=$folder/swapped_order t
 # the shift needs SCAN_MODE from the TAP
 expect no_scan_mode "FAIL scan simulation" tests/scan/run.sh $top $lane $top_map $lane_map +no_scan_mode
 
+# the capture mode's bound on the ring inputs holds only while they stay still
+expect ring_in_in_capture "FAULT ring inputs changed" tests/scan/run.sh $top $lane $top_map $lane_map +ring_in_in_capture
+
 # runs that cannot finish
 expect missing_netlist "FAIL scan simulation: no netlist" env OUT=$folder/missing tests/scan/run.sh $folder/none.v $lane $top_map $lane_map
 expect unreadable "FAIL scan structure: .*cannot read" env OUT=$folder/unreadable tests/scan/run.sh $folder/unreadable.v $lane $top_map $lane_map

@@ -24,6 +24,8 @@ module fte_top_scan_tb;
   logic spec_ready;
   logic res_valid;
   logic [63:0] res_data;
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
   logic ring_out_valid;
   logic [15:0] ring_out_data;
 
@@ -39,8 +41,8 @@ module fte_top_scan_tb;
     .res_ready     (1'b1),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
-    .ring_in_valid (1'b0),
-    .ring_in_data  (16'd0),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data (ring_out_data),
     .tck           (tck),
@@ -72,6 +74,23 @@ module fte_top_scan_tb;
     $finish;
   end
 
+  // The tester changes the ring inputs only while it shifts. The capture
+  // mode of the SDC bounds their paths by a ring period on that promise, so
+  // every capture edge must see the values of the last shift edge.
+  logic [16:0] ring_in_shifted;
+  logic ring_in_known = 1'b0;
+  int ring_input_errors;
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      ring_in_shifted <= {ring_in_valid, ring_in_data};
+      ring_in_known <= 1'b1;
+    end else if (ring_in_known && {ring_in_valid, ring_in_data} !== ring_in_shifted) begin
+      $display("FAULT ring inputs changed between the last shift edge and a capture edge");
+      ring_input_errors++;
+    end
+  end
+
   // What the testbench knows of each chain, position 0 next to scan_in
   logic [LONGEST-1:0] contents [CHAINS];
   logic [LONGEST-1:0] known [CHAINS];
@@ -94,6 +113,7 @@ module fte_top_scan_tb;
     logic [15:0] observed;
     int last;
     scan_in = data;
+    {ring_in_valid, ring_in_data} = 17'($urandom);
     #(SHIFT_HALF);
     observed = scan_out;
     clk = 1'b1;
@@ -170,6 +190,9 @@ module fte_top_scan_tb;
     // one capture cycle at the functional period
     scan_en = 1'b0;
     #(SHIFT_HALF);
+    if ($test$plusargs("ring_in_in_capture")) begin
+      ring_in_data = ~ring_in_data;
+    end
     sample_next(next_state);
     clk = 1'b1;
     #(CAPTURE_HALF);
@@ -197,7 +220,7 @@ module fte_top_scan_tb;
     end
 
     // results
-    total_errors = tap_errors;
+    total_errors = tap_errors + ring_input_errors;
     $display("chain  port          flops  shift  load  capture");
     for (int c = 0; c < CHAINS; c++) begin
       $display("%5d  scan_in[%2d]  %5d  %5d  %4d  %7d", c, c, CHAIN_LENGTH[c], shift_errors[c],
