@@ -1,8 +1,49 @@
 fte_lane to GDS and its first full sign-off
 ===========================================
 
-Current build (flow of commit 81e684b)
+Current build (flow of commit 9d9ca88)
 --------------------------------------
+
+Only the ECO changed, so the lane was taken again from its routed
+database. The ECO now reads the flow's extracted parasitics scaled by 1.2,
+lists every pin over a slew or capacitance limit there, reads the true
+parasitics again and sizes up each such pin's driver (buffering the net
+where the driver is an SRAM). Design repair alone had left ``place3767/X``
+at the limit. Delay cells are barred from design repair, because with
+``buf_1`` and ``buf_2`` barred it had used them as fanout buffers. The round
+sized up six drivers, buffered three nets for fanout, mended hold with six
+buffers and routed 71 nets again.
+
+``signoff run signoff/fte_lane.toml --record`` on this build gave
+**SIGNOFF PASS**: 28 checks passed, and the others had nothing to judge at
+this level (frozen, rebuilt, levels, goals, faults, record). A first run of
+the same build failed only because ``signoff/pending`` still held the
+electrical row and ``runs/signoff.csv`` the old setup figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow of 81e684b
+     - flow of 9d9ca88
+   * - setup slack, slow corner, sign-off
+     - +0.358 ns
+     - +0.706 ns
+   * - hold slack, fast corner, sign-off
+     - +0.050 ns
+     - +0.048 ns
+   * - electrical misses
+     - ``place3767/X`` at 300.1 fF against 300 fF
+     - none
+   * - cell area after routing, power
+     - 282,843 um2, 35.3 mW
+     - 282,907 um2, 35.3 mW
+   * - clock latency, skew, clock slew at typical
+     - not recorded
+     - 1.666 ns, 0.250 ns, 59 ps
+
+Build of the flow of commit 81e684b
+-----------------------------------
 
 The lane is now synthesized with Han-Carlson carry networks and the
 depth-first ABC script, as the top is, and its global route reads layer RC

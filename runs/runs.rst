@@ -110,6 +110,15 @@ area after the stage, macros aside.
      - 0
      - 0
      - 282,843
+   * - fte_lane_route (ECO sizes up drivers near their limits)
+     - fte_lane, 07eaeac, flow 9d9ca88
+     - routed, GDS, sign-off PASS (28 passed)
+     - +0.706
+     -
+     - +0.048
+     - 0
+     - 0
+     - 282,907
    * - fte_top_route (wide south straps, new ECO)
      - fte_top, 07eaeac, flow b21fb03
      - routed, GDS, sign-off OPEN (27 passed)

@@ -3,19 +3,19 @@ fte_lane,bench_cycles_per_column,1836
 fte_lane,bench_cycles_per_column_half_rate,1836
 fte_lane,bench_full_load_end_ns,1.30356e+06
 fte_lane,bench_full_load_start_ns,1.20342e+06
-fte_lane,cell_area_um2,282843
+fte_lane,cell_area_um2,282907
 fte_lane,core_area_um2,1.00537e+06
 fte_lane,die_area_um2,1.02234e+06
 fte_lane,excepted_endpoints,5656
 fte_lane,exceptions,8
-fte_lane,hold_slack_ns,0.049892
+fte_lane,hold_slack_ns,0.04825
 fte_lane,max_delays_ns,48.333
 fte_lane,period_ns,8.333
-fte_lane,power_mw,35.2821
-fte_lane,setup_slack_ns,0.358127
+fte_lane,power_mw,35.2829
+fte_lane,setup_slack_ns,0.705682
 fte_lane,synth_cells,17585
 fte_lane,timed_endpoints,20102
-fte_lane,wire_length_um,1.04405e+06
+fte_lane,wire_length_um,1.04411e+06
 fte_top,bench_cycles_per_column,1836
 fte_top,bench_cycles_per_column_half_rate,1836
 fte_top,bench_full_load_end_ns,1.30356e+06

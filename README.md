@@ -12,28 +12,28 @@ TAP.
 ![fte_lane routed](runs/fte_lane_final.png)
 
 The design is **not signed off**. Both levels are routed, streamed to GDS
-and signed off in full with the flow of commit b21fb03, and both runs are
-recorded in runs/signoff.csv. The lane is **SIGNOFF OPEN** with 27 checks
-passed and one output at 300.1 fF against its 300 fF limit
-(runs/fte_lane_route.rst). The top is **SIGNOFF OPEN** with 27 checks
-passed and setup (-1.005 ns at slow in the transform's complex multiply,
--1.638 ns in capture), 38 electrical misses and the lane's open run left
+and signed off in full, and both runs are recorded in runs/signoff.csv. The
+lane is **SIGNOFF PASS** with 28 checks passed, on the flow of commit
+9d9ca88 (runs/fte_lane_route.rst). The top's last full run, on the flow of
+commit b21fb03, is **SIGNOFF OPEN** with 27 checks passed and setup
+(-1.005 ns at slow in the transform's complex multiply, -1.638 ns in
+capture), 38 electrical misses and the lane's then open run left
 (runs/fte_top_route.rst, signoff/pending). The RTL is frozen as of commit
-07eaeac (plan, RTL freeze).
+07eaeac, with one change since (plan, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, commit 255ee81 |
-| lane, routed, full sign-off | SIGNOFF PASS | OPEN: 27 passed; electrical open (one pin at 300.1 fF against 300) | runs/fte_lane_route.rst, runs/signoff.csv |
-| lane setup and hold, every mode, three corners | 0 | setup +0.358 ns at slow, hold +0.050 ns | lane sign-off run, flow of 81e684b |
-| lane DRC, LVS, routing, antennas, IR drop, power | clean, clean, 0, none, 0.6% | 0 markers, clean, 0 violations, none, 0.05%, 35.3 mW | lane sign-off run, flow of 81e684b |
+| lane, routed, full sign-off | SIGNOFF PASS | PASS: 28 passed | runs/fte_lane_route.rst, runs/signoff.csv |
+| lane setup and hold, every mode, three corners | 0 | setup +0.706 ns at slow, hold +0.048 ns | lane sign-off run, flow of 9d9ca88 |
+| lane DRC, LVS, routing, antennas, IR drop, power | clean, clean, 0, none, 0.6% | 0 markers, clean, 0 violations, none, 0.05%, 35.3 mW | lane sign-off run, flow of 9d9ca88 |
 | top, routed, full sign-off | SIGNOFF PASS | OPEN: 27 passed (DRC main rules, LVS, routing, antenna, IR drop among them); slack, electrical, levels open | runs/fte_top_route.rst, runs/signoff.csv |
 | top setup and hold, sign-off | 0 | setup -1.005 ns at slow (func), -1.638 ns (capture), hold +0.068 ns | top sign-off run, b21fb03 |
 | top static IR drop, power | 1.0% of the top's share | VSS 0.78%, VDD 0.80%, 196.2 mW | top sign-off run, b21fb03 |
 | core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | 1.013 ns, 3.66 ns at slow (both final netlists and extracted parasitics, flat timing script); flat hold -0.020 ns at fast on nine lane outputs | runs/fte_top_route.rst |
-| lane clock | insertion at most 1.8 ns | 1.72 ns (view), mean arrival 1.63 ns, skew 0.204 ns; not yet read again on the current build | lane sign-off run of the 07eaeac build |
+| lane clock | insertion at most 1.8 ns | mean arrival 1.666 ns at slow, skew 0.250 ns, clock slew 59 ps at typical | lane sign-off run, flow of 9d9ca88 |
 | starting utilization | lane 52%, top own area 54% | lane 53.4% (57.0% routed), top 52.5% at floorplan | scripts/check_floorplan.tcl |
 | channels between lanes | at most 40 um | 33.12 um | scripts/check_floorplan.tcl |
 | scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,022/1,022/1,022/1,021 with 16 lockup latches; shift, capture and unload pass on both final netlists | tests/scan, runs/fte_top_route.rst |
@@ -109,9 +109,6 @@ figure. Beyond those:
   -0.020 ns at fast from lane outputs into the top's slice flops, where the
   top's run on the lane's view reads +0.047 ns. The top's hold margin on
   those flops needs to cover that difference.
-- The lane's 300.1 fF output needs a small capacitance margin in the ECO,
-  and the transform SRAM outputs at the top drive up to 80 fF against 64.
-  Neither was run, since each changes the lane's views or the top's ECO.
 - The sign-off reads each lane's current at mid-height of its TopMetal1
   straps. Wider lane straps (6 um) brought the drop at the lanes to 0.68% in a
   static model of the earlier top grid, without the wide south straps that
