@@ -1,10 +1,89 @@
 fte_top: routed, streamed and signed off once
 =============================================
 
-Run of commit b21fb03 on the lane's current views
--------------------------------------------------
+Run of the flow of commit 9d9ca88
+---------------------------------
 
 .. image:: fte_top_final.png
+
+The top was built again from synthesis, on the lane views of its signed-off
+build (runs/fte_lane_route.rst), with three changes against the run below:
+
+- Each transform unit registers its four 17 x 9 partial products apart and
+  sums them in the next cycle (plan, RTL freeze). The old multiply had two
+  products and their sum in one cycle and missed setup by 1.005 ns.
+- The ECO bars delay cells from design repair. With ``buf_1`` and
+  ``buf_2`` barred, design repair had used ``dlygate4sd3_1`` as fanout
+  buffers (``fanout17617``, ``fanout17628``, ``fanout17629``), each putting
+  about 2 ns on a rank, split, peak or collector path. The ECO also sizes up
+  every driver that is over a slew or capacitance limit on the extraction
+  scaled by 1.2, and buffers such nets where an SRAM drives them: 122
+  drivers and 35 SRAM output nets here.
+- In capture, the ring inputs are bounded by one ring period, since the
+  tester holds them through the capture edge (plan, Test). Sign-off lists
+  them as a static crossing in that mode.
+
+A second build, which shifted each high product alone so that all five
+terms of ``unit_sum`` shared one carry-save tree, was stopped at global
+route: it read -1.539 ns there against -0.302 ns for this build, with its
+worst paths at SRAM data inputs and behind a weak gate on a long wire.
+
+``signoff run signoff/fte_top.toml --record`` (main DRC rules only, as
+before) gave **SIGNOFF OPEN**: 28 checks pass, levels among them now that the
+lane passes. Open are slack and electrical, each with a handful of pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (setup at slow unless noted)
+     - run of b21fb03
+     - run of 9d9ca88
+   * - repair after the tree
+     - -0.915 ns
+     - -0.727 ns (scan_en paths, which sign-off holds by case analysis)
+   * - global route, before and after its repair
+     - -2.315 ns, -1.683 ns
+     - -1.374 ns, -0.302 ns
+   * - ECO: endpoints, nets routed again, time
+     - 196, 1,485, 54 min
+     - 77, 1,298, 46 min
+   * - after the ECO, flow's extraction
+     - -1.235 ns, hold +0.047 ns at fast
+     - -0.349 ns, hold -0.079 ns at fast
+   * - sign-off setup (func), hold
+     - -1.005 ns (67 endpoints), +0.068 ns
+     - -0.168 ns (5 of 9,499 endpoints), -0.035 ns (2 endpoints)
+   * - sign-off setup in capture
+     - -1.638 ns (232 endpoints, ring inputs)
+     - -0.168 ns (the same 5 endpoints as func)
+   * - sign-off electrical misses at slow
+     - 5 slews, 33 capacitances
+     - 2 slews (2.538 ns against 2.507), 2 capacitances (303.3 fF against 300)
+   * - SRAM output loads at typical and fast
+     - up to 80.1 fF against 64
+     - within 64 fF
+   * - power, IR drop, clock skew
+     - 196.2 mW, 0.80%, not recorded
+     - 196.9 mW, 0.80%, 0.503 ns (sign-off's own figure)
+
+The setup misses run from ``u_xform.pass[0]`` to the unit operand
+registers, a control net with a wide fanout. The hold misses are two SRAM
+data inputs of the transform memories (``unit_parts`` into ``A_DIN``), whose
+drivers the ECO sized up for slew: hold repair in the same round brought
+them to +0.021 ns, and they read -0.079 ns once the touched nets were routed
+and extracted.
+
+The project's own checks on these final netlists: scan (chains of 1,063,
+1,062, 1,062 and 1,062 flops at the top with 16 lockup latches, 515 x 3 in
+each lane), March C- on all 19 memories, the four-state check and
+``scripts/check_floorplan.tcl`` (top 53.4%, channel 33.12 um) pass. Flat
+timing fails: setup -0.349 ns and hold -0.079 ns on the flow's extraction,
+skew 1.086 ns against 0.6, insertion 3.76 ns, and -1.773 ns in capture from
+``rst_n`` to the lanes' flops, where the reset synchronizers are bypassed
+and the top's and the lane's share of one period together exceed it.
+
+Run of commit b21fb03 on the lane's views of that time
+------------------------------------------------------
 
 The top was built again from its floorplan on the views of the current lane
 (runs/fte_lane_route.rst), with four changes against the run below:

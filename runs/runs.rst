@@ -128,3 +128,12 @@ area after the stage, macros aside.
      - 0
      - 0
      - 633,530
+   * - fte_top_route (partial products apart, ECO limit pass)
+     - fte_top, 9d9ca88
+     - routed, GDS, sign-off OPEN (28 passed)
+     - -0.168
+     -
+     - -0.035
+     - 0
+     - 0
+     - 626,385

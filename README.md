@@ -12,14 +12,14 @@ TAP.
 ![fte_lane routed](runs/fte_lane_final.png)
 
 The design is **not signed off**. Both levels are routed, streamed to GDS
-and signed off in full, and both runs are recorded in runs/signoff.csv. The
-lane is **SIGNOFF PASS** with 28 checks passed, on the flow of commit
-9d9ca88 (runs/fte_lane_route.rst). The top's last full run, on the flow of
-commit b21fb03, is **SIGNOFF OPEN** with 27 checks passed and setup
-(-1.005 ns at slow in the transform's complex multiply, -1.638 ns in
-capture), 38 electrical misses and the lane's then open run left
-(runs/fte_top_route.rst, signoff/pending). The RTL is frozen as of commit
-07eaeac, with one change since (plan, RTL freeze).
+and signed off in full on the flow of commit 9d9ca88, and both runs are
+recorded in runs/signoff.csv. The lane is **SIGNOFF PASS** with 28 checks
+passed (runs/fte_lane_route.rst). The top is **SIGNOFF OPEN** with 28 checks
+passed. Setup misses by 0.168 ns at slow on five endpoints, hold by
+0.035 ns at fast on two SRAM data inputs, and two slews and two
+capacitances are a few percent over their limits (runs/fte_top_route.rst,
+signoff/pending). The RTL is frozen as of commit 07eaeac, with one change
+since (plan, RTL freeze).
 
 ## Targets and results
 
@@ -29,18 +29,18 @@ capture), 38 electrical misses and the lane's then open run left
 | lane, routed, full sign-off | SIGNOFF PASS | PASS: 28 passed | runs/fte_lane_route.rst, runs/signoff.csv |
 | lane setup and hold, every mode, three corners | 0 | setup +0.706 ns at slow, hold +0.048 ns | lane sign-off run, flow of 9d9ca88 |
 | lane DRC, LVS, routing, antennas, IR drop, power | clean, clean, 0, none, 0.6% | 0 markers, clean, 0 violations, none, 0.05%, 35.3 mW | lane sign-off run, flow of 9d9ca88 |
-| top, routed, full sign-off | SIGNOFF PASS | OPEN: 27 passed (DRC main rules, LVS, routing, antenna, IR drop among them); slack, electrical, levels open | runs/fte_top_route.rst, runs/signoff.csv |
-| top setup and hold, sign-off | 0 | setup -1.005 ns at slow (func), -1.638 ns (capture), hold +0.068 ns | top sign-off run, b21fb03 |
-| top static IR drop, power | 1.0% of the top's share | VSS 0.78%, VDD 0.80%, 196.2 mW | top sign-off run, b21fb03 |
-| core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | 1.013 ns, 3.66 ns at slow (both final netlists and extracted parasitics, flat timing script); flat hold -0.020 ns at fast on nine lane outputs | runs/fte_top_route.rst |
+| top, routed, full sign-off | SIGNOFF PASS | OPEN: 28 passed (DRC main rules, LVS, routing, antenna, IR drop, levels among them); slack, electrical open | runs/fte_top_route.rst, runs/signoff.csv |
+| top setup and hold, sign-off | 0 | setup -0.168 ns at slow (func, capture, bist; 5 endpoints), hold -0.035 ns at fast (2 endpoints) | top sign-off run, flow of 9d9ca88 |
+| top static IR drop, power | 1.0% of the top's share | VSS 0.78%, VDD 0.80%, 196.9 mW | top sign-off run, flow of 9d9ca88 |
+| core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | 1.086 ns, 3.76 ns at slow (both final netlists and extracted parasitics, flat timing script, flow of 9d9ca88); flat setup -0.349 ns, hold -0.079 ns, capture -1.773 ns from rst_n | runs/fte_top_route.rst |
 | lane clock | insertion at most 1.8 ns | mean arrival 1.666 ns at slow, skew 0.250 ns, clock slew 59 ps at typical | lane sign-off run, flow of 9d9ca88 |
-| starting utilization | lane 52%, top own area 54% | lane 53.4% (57.0% routed), top 52.5% at floorplan | scripts/check_floorplan.tcl |
+| starting utilization | lane 52%, top own area 54% | lane 53.4% (57.0% routed), top 53.4% at floorplan | scripts/check_floorplan.tcl |
 | channels between lanes | at most 40 um | 33.12 um | scripts/check_floorplan.tcl |
-| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,022/1,022/1,022/1,021 with 16 lockup latches; shift, capture and unload pass on both final netlists | tests/scan, runs/fte_top_route.rst |
+| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,063/1,062/1,062/1,062 with 16 lockup latches; shift, capture and unload pass on both final netlists | tests/scan, runs/fte_top_route.rst |
 | March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass on both final netlists, MBIST_STATUS 0xD555555555 | tests/mbist |
-| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 27,901 | synthesis reports |
+| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 28,351 | synthesis reports |
 | coverage, lines and branches | 90% | lane 100% / 100% (97.7% / 96.1% from the top bench alone); top 99.5% / 99.2% | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17; top 27 / 15 (second draw 29 / 20) | sign-off mutants check |
+| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17; top 27 / 14 | sign-off mutants check |
 
 The estimate of 15,000 cells at the top is missed by a factor of two. Most of
 it is the transform, which needs six real 17 x 17 multiplies a cycle to hold
@@ -101,14 +101,14 @@ form `N passed, N failed`; the last run (commit 466ede4) gave 24 passed,
 Every sign-off item that is not met stands in `signoff/pending` with its
 figure. Beyond those:
 
-- The top's worst setup path is the transform's complex multiply, two
-  signed products and their sum in one cycle. Radix-4 Booth multipliers made
-  it 0.76 ns longer in a synthesis trial. About 2.9 ns of the path are
-  buffers inserted by ABC, which is the next trial.
-- Flat timing fails the 0.6 ns skew limit (1.013 ns) and finds hold
-  -0.020 ns at fast from lane outputs into the top's slice flops, where the
-  top's run on the lane's view reads +0.047 ns. The top's hold margin on
-  those flops needs to cover that difference.
+- The top's last misses (five setup endpoints behind `u_xform.pass[0]`,
+  two SRAM data inputs at hold, four pins near their slew and capacitance
+  limits) are for a second ECO round on the routed database.
+- Flat timing fails the 0.6 ns skew limit (1.086 ns), reads hold -0.079 ns
+  at fast where the top's run on the lane's view reads -0.035 ns, and finds
+  -1.773 ns in capture from `rst_n` to the lanes' flops. With the reset
+  synchronizers bypassed in capture, the top's and the lane's shares of one
+  period together exceed it, which neither level's own run sees.
 - The sign-off reads each lane's current at mid-height of its TopMetal1
   straps. Wider lane straps (6 um) brought the drop at the lanes to 0.68% in a
   static model of the earlier top grid, without the wide south straps that
