@@ -168,9 +168,11 @@ lane-picture: $(LANE)/$(PICTURE_STAGE).odb
 	  $(call run_stage,$(LANE)/picture.log,flow/common/picture.tcl)
 	convert runs/fte_lane_$(PICTURE_STAGE).png -resize 1000x1000\> -colors 16 -strip runs/fte_lane_$(PICTURE_STAGE).png
 
-top-picture: $(TOP)/$(PICTURE_STAGE).odb
-	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS=$(TOP) RESOLUTION=2.5 PICTURE=runs/fte_top_$(PICTURE_STAGE).png \
-	  $(call run_stage,$(TOP)/picture.log,flow/common/picture.tcl)
+# the top's final picture is of its second ECO round
+top_picture_dir = $(if $(filter final,$(PICTURE_STAGE)),$(TOP_ECO),$(TOP))
+top-picture: $(top_picture_dir)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS=$(top_picture_dir) RESOLUTION=2.5 PICTURE=runs/fte_top_$(PICTURE_STAGE).png \
+	  $(call run_stage,$(top_picture_dir)/picture.log,flow/common/picture.tcl)
 	convert runs/fte_top_$(PICTURE_STAGE).png -resize 1000x1000\> -colors 16 -strip runs/fte_top_$(PICTURE_STAGE).png
 
 # placed timing in every mode, one session a mode
@@ -205,14 +207,14 @@ mbist-sim:
 # and the project's own checks on the final netlists and databases. Every
 # step runs; the target fails at the end if any did.
 SIGNOFF_JOBS ?= 8
-FINAL_SIMS := build/fte_top/final.odb build/fte_lane/final.odb
+FINAL_SIMS := build/fte_top_eco/final.odb build/fte_lane/final.odb
 .PHONY: signoff own-final
 signoff:
 	$(MAKE) lane-gds lane-views
 	status=0; \
 	signoff run signoff/fte_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_fte_lane.log 2>&1 || status=1; \
 	tail -n 1 build/signoff_fte_lane.log; \
-	$(MAKE) top-gds || status=1; \
+	$(MAKE) top-gds top-eco || status=1; \
 	signoff run signoff/fte_top.toml -j $(SIGNOFF_JOBS) > build/signoff_fte_top.log 2>&1 || status=1; \
 	tail -n 1 build/signoff_fte_top.log; \
 	$(MAKE) -k own-final || status=1; \
@@ -223,5 +225,5 @@ own-final:
 	OUT=build/final_checks/mbist tests/mbist/run.sh $(FINAL_SIMS)
 	OUT=build/final_checks/four_state bash tests/four_state/run.sh
 	DESIGN=fte_lane PLACED_DB=build/fte_lane/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	DESIGN=fte_top PLACED_DB=build/fte_top/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	DESIGN=fte_top PLACED_DB=build/fte_top_eco/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	$(MAKE) flat-timing

@@ -3,6 +3,8 @@
 #       -> hold_shift, hold_capture (hold in the test modes)
 #       -> groute (global routing, repair, antennas) -> droute (detailed
 #          routing, fillers) -> final (extracted timing, ECO) -> final.gds
+#   and at the top a second ECO round on the final database, in a folder of
+#   its own, whose GDS is the top's
 
 after_tree_tcl := $(common_tcl) flow/common/routed.tcl flow/common/scale_spef.py
 repair_tcl := $(after_tree_tcl) flow/common/repair.tcl flow/common/checks.tcl
@@ -90,6 +92,35 @@ $(TOP)/final.gds: $(TOP)/final.def build/fte_lane/final.gds build/fte_lane/fte_l
 	$(PYTHON_EXE) flow/common/stream.py $< $(kit_lefs) $(call sram_lefs,$(top_macros)) build/fte_lane/fte_lane.lef \
 	  -- $(kit_gds) $(call sram_gds,$(top_macros)) build/fte_lane/final.gds -o $@.tmp fte_top > $(TOP)/stream.log 2>&1 \
 	  || { tail -n 20 $(TOP)/stream.log; exit 1; }
+	mv $@.tmp $@
+
+# A second ECO round at the top, on the first round's final database and
+# its extraction. final.tcl mends droute.odb on its droute_extracted
+# parasitics, so the round's folder holds those two under that name, and
+# its own results keep the final names.
+TOP_ECO := build/fte_top_eco
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/final_extracted.spef
+
+$(TOP_ECO)/final.stamp: $(TOP)/final.odb $(TOP)/final_extracted.spef $(TOP_SDC) $(final_tcl) flow/fte_top/setup.tcl flow/fte_top/routing.tcl $(lane_corner_views) FORCE
+	@mkdir -p $(TOP_ECO)
+	@$(stamp) $@ CORNERS="$(REPAIR_CORNERS)" -- $(filter-out FORCE,$^)
+$(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v &: $(TOP_ECO)/final.stamp
+	cp $(TOP)/final.odb $(TOP_ECO)/droute.odb
+	for corner in $(REPAIR_CORNERS); do cp $(TOP)/final_extracted_$$corner.spef $(TOP_ECO)/droute_extracted_$$corner.spef || exit 1; done
+	CORNERS="$(REPAIR_CORNERS)" DESIGN=fte_top RESULTS=$(TOP_ECO) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane \
+	  $(call run_stage,$(TOP_ECO)/final.log,flow/common/final.tcl)
+
+$(TOP_ECO)/final_extracted.stamp: $(TOP_ECO)/final.odb $(TOP_SDC) $(extract_tcl) flow/fte_top/setup.tcl flow/fte_top/routing.tcl $(lane_corner_views) FORCE
+	@$(stamp) $@ CORNERS="$(REPAIR_CORNERS)" -- $(filter-out FORCE,$^)
+$(TOP_ECO)/final_extracted.spef: $(TOP_ECO)/final_extracted.stamp
+	FROM_STAGE=final CORNERS="$(REPAIR_CORNERS)" DESIGN=fte_top RESULTS=$(TOP_ECO) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane \
+	  $(call run_stage,$(TOP_ECO)/final_extract.log,flow/common/extract.tcl)
+
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def build/fte_lane/final.gds build/fte_lane/fte_lane.lef flow/common/stream.py
+	$(PYTHON_EXE) flow/common/stream.py $< $(kit_lefs) $(call sram_lefs,$(top_macros)) build/fte_lane/fte_lane.lef \
+	  -- $(kit_gds) $(call sram_gds,$(top_macros)) build/fte_lane/final.gds -o $@.tmp fte_top > $(TOP_ECO)/stream.log 2>&1 \
+	  || { tail -n 20 $(TOP_ECO)/stream.log; exit 1; }
 	mv $@.tmp $@
 
 # the lane's timing views, one session a corner

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/fte_top/synth.v"
-odb = "build/fte_top/final.odb"
-gds = "build/fte_top/final.gds"
+odb = "build/fte_top_eco/final.odb"
+gds = "build/fte_top_eco/final.gds"
 
 # modes, one SDC selecting its case analysis by SIGNOFF_MODE
 [[mode]]
@@ -145,6 +145,13 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test modes the core and ring reset synchronizers are bypassed and the tester drives both resets directly"
+
+# ring inputs in capture, held by the tester from the last shift edge past the capture edge
+[[crossing]]
+scheme = "static"
+from = ["ring_in_data", "ring_in_valid"]
+modes = ["capture"]
+reason = "ring_clk is stopped in capture, and the tester changes the ring inputs only while it shifts; the SDC bounds them by one ring period there, and the scan simulation fails if a capture edge sees them changed"
 
 # register ring bridge, ring_clk to clk and back; ring_clk is stopped in shift and capture
 [[crossing]]

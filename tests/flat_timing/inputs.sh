@@ -1,6 +1,6 @@
 # Default inputs of the flat timing run, sourced from the project root
 LANE_DIR=${LANE_DIR:-build/fte_lane}
-TOP_DIR=${TOP_DIR:-build/fte_top}
+TOP_DIR=${TOP_DIR:-build/fte_top_eco}
 LANE_NETLIST=${LANE_NETLIST:-$LANE_DIR/final.v}
 TOP_NETLIST=${TOP_NETLIST:-$TOP_DIR/final.v}
 # SPEFs are named final_extracted_CORNER.spef in these folders

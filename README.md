@@ -71,7 +71,7 @@ Every stage writes a database under `build/` and reruns only when the content
 of its inputs changes.
 
     make lane-final lane-gds lane-views   # fte_lane to a routed, extracted database, GDS and timing views
-    make top-final top-gds                # fte_top on the lane's views
+    make top-final top-gds top-eco        # fte_top on the lane's views, then its second ECO round
     make signoff              # both levels to GDS from a clean checkout, both full sign-off runs, own checks
     make own-final            # scan, BIST, four-state, floorplan and flat timing checks on the final files
     make lane-synth FIT_WIDTH=18   # a trial width in a folder of its own
