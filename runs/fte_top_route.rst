@@ -82,6 +82,20 @@ skew 1.086 ns against 0.6, insertion 3.76 ns, and -1.773 ns in capture from
 ``rst_n`` to the lanes' flops, where the reset synchronizers are bypassed
 and the top's and the lane's share of one period together exceed it.
 
+Second ECO round (flow of commit f259361)
+-----------------------------------------
+
+``final.tcl`` ran again on this run's final database and extraction
+(``make top-eco``, build/fte_top_eco). It sized up 10 drivers, buffered one
+SRAM output net and six nets for fanout, and routed 170 nets again.
+``signoff run signoff/fte_top.toml --record`` gave **SIGNOFF OPEN**, 28
+passed: hold is met (+0.057 ns), capacitances pass, setup is -0.183 ns on
+two endpoints behind ``u_xform.pass[0]`` (the ECO sizes only, without
+buffering), and two slews read 2.511 ns against 2.507. Own checks on these
+netlists: scan, March C-, four-state and floorplan pass; flat timing fails
+(setup -0.368 ns, hold -0.044 ns on lane 3 outputs, skew 1.082 ns, capture
+-1.775 ns from ``rst_n``).
+
 Run of commit b21fb03 on the lane's views of that time
 ------------------------------------------------------
 

@@ -20,16 +20,16 @@ fte_top,bench_cycles_per_column,1836
 fte_top,bench_cycles_per_column_half_rate,1836
 fte_top,bench_full_load_end_ns,1.30356e+06
 fte_top,bench_full_load_start_ns,1.20342e+06
-fte_top,cell_area_um2,626385
+fte_top,cell_area_um2,626674
 fte_top,core_area_um2,5.57767e+06
 fte_top,die_area_um2,5.6174e+06
 fte_top,excepted_endpoints,17055
 fte_top,exceptions,21
-fte_top,hold_slack_ns,-0.034709
+fte_top,hold_slack_ns,0.05718
 fte_top,max_delays_ns,98.333
 fte_top,period_ns,8.333
-fte_top,power_mw,196.912
-fte_top,setup_slack_ns,-0.168417
+fte_top,power_mw,196.91
+fte_top,setup_slack_ns,-0.18327
 fte_top,synth_cells,38605
 fte_top,timed_endpoints,54630
-fte_top,wire_length_um,3.05399e+06
+fte_top,wire_length_um,3.05452e+06

@@ -15,9 +15,9 @@ The design is **not signed off**. Both levels are routed, streamed to GDS
 and signed off in full on the flow of commit 9d9ca88, and both runs are
 recorded in runs/signoff.csv. The lane is **SIGNOFF PASS** with 28 checks
 passed (runs/fte_lane_route.rst). The top is **SIGNOFF OPEN** with 28 checks
-passed. Setup misses by 0.168 ns at slow on five endpoints, hold by
-0.035 ns at fast on two SRAM data inputs, and two slews and two
-capacitances are a few percent over their limits (runs/fte_top_route.rst,
+passed after a second ECO round (flow of f259361). Setup misses by
+0.183 ns at slow on two endpoints, hold is met, and two slews are 0.2% over
+their limit (runs/fte_top_route.rst,
 signoff/pending). The RTL is frozen as of commit 07eaeac, with one change
 since (plan, RTL freeze).
 
