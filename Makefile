@@ -64,7 +64,7 @@ lane-place: $(LANE)/place.odb
 lane-cts: $(LANE)/cts.odb
 lane-abstract: $(LANE)/fte_lane.lef $(LANE)/fte_lane_$(VIEW_CORNER).lib
 
-$(LANE)/synth.stamp: $(lane_rtl) flow/common/kit.tcl flow/common/synth.tcl flow/common/abc.script flow/common/abc_speed.script flow/common/abc_depth.script flow/common/cell_count.py flow/fte_lane/setup.tcl FORCE
+$(LANE)/synth.stamp: $(lane_rtl) flow/common/kit.tcl flow/common/synth.tcl flow/common/abc.script flow/common/abc_depth.script flow/common/cell_count.py flow/fte_lane/setup.tcl FORCE
 	@$(stamp) $@ FIT_WIDTH=$(FIT_WIDTH) -- $(filter-out FORCE,$^)
 
 $(LANE)/synth.v: $(LANE)/synth.stamp
@@ -114,7 +114,7 @@ top-global: $(TOP)/global.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 
-$(TOP)/synth.stamp: $(top_rtl) flow/common/kit.tcl flow/common/synth.tcl flow/common/abc.script flow/common/abc_speed.script flow/common/abc_depth.script flow/common/cell_count.py flow/fte_top/setup.tcl FORCE
+$(TOP)/synth.stamp: $(top_rtl) flow/common/kit.tcl flow/common/synth.tcl flow/common/abc.script flow/common/abc_depth.script flow/common/cell_count.py flow/fte_top/setup.tcl FORCE
 	@test -n "$(top_rtl)" || { echo "designs/fte_top.json lists no RTL"; exit 1; }
 	@$(stamp) $@ -- $(filter-out FORCE,$^)
 

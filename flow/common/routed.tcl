@@ -89,27 +89,6 @@ proc report_corner_slack {file} {
   close $channel
 }
 
-# Extracted parasitics of a routed level at each loaded corner, by the
-# kit's extraction rules, scaled to the maximum RC at the slow corner and
-# the minimum at the fast one as the sign-off reads them
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-proc read_level_parasitics {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::rcx_rules
-  set spef $::results/extracted.spef
-  write_spef $spef
-  foreach corner $::corners {
-    set scaled $::results/extracted_$corner.spef
-    exec python3 $::env(FLOW_DIR)/common/scale_spef.py $spef $scaled $::rc_scale($corner)
-    if {[llength $::corners] > 1} {
-      read_spef -corner $corner $scaled
-    } else {
-      read_spef $scaled
-    }
-  }
-}
-
 # Setup repair can string dozens of rebuffer cells on a side path. Chains
 # of three or more single-fanout rebuffers are taken out again.
 proc remove_buffer_chains {} {

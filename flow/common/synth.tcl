@@ -41,9 +41,8 @@ dfflibmap -liberty $cell_lib(slow_1p08V_125C) {*}[dont_use_args]
 opt
 
 # A level picks its ABC script: abc.script maps for area and recovers
-# delay, abc_speed.script restructures for depth first, abc_depth.script
-# balances for depth once and maps without area restructuring, which keeps
-# the prefix carry networks.
+# delay; abc_depth.script balances for depth once and maps without area
+# restructuring, which keeps the prefix carry networks.
 set abc_script [expr {[info exists level_abc_script] ? $level_abc_script : "abc.script"}]
 set period_ps [expr {int($clock_period_ns * 1000)}]
 set constraints $results/abc.constr

@@ -25,6 +25,7 @@ set signal_layers Metal2-Metal5
 # abstract for the top, written from the built clock tree
 set abstract_stage cts
 
-# trial: prefix carry networks and the depth-first script
+# prefix carry networks and the depth-first script, which met the
+# accumulate loop that the area script missed (lane placement record)
 set level_adder_map han-carlson.v
 set level_abc_script abc_depth.script
