@@ -459,7 +459,10 @@ Measured outline
 ~~~~~~~~~~~~~~~~
 
 The outlines below are measured from the databases, with the utilization
-behind them, and they fix the die area as a target. The lane's figures are
+behind them. The specification fixes the die area as a goal at RTL freeze:
+at most 1,055,000 um2 for ``fte_lane`` and 5,740,000 um2 for ``fte_top``,
+the outlines that the starting utilization gives on the frozen netlists.
+Both outlines are within it (1,022,338 um2 and 5,617,404 um2). The lane's figures are
 from its routed database in the recorded sign-off run of the current build,
 the top's from its floorplan with the depth-first synthesis.
 

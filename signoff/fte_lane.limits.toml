@@ -23,3 +23,8 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at the starting utilization of 52% on the frozen netlist, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1055000

@@ -111,3 +111,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_cycles_per_column"
 max = 2000
+
+# outline at 54% of the own area on the frozen netlist, 2:1, lanes at their 52% outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5740000
