@@ -159,8 +159,20 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 # in test mode the tester's reset). The zero input delay only gives the
 # port a clock.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# In capture the synchronizer is bypassed and rst_n runs to the reset pin of
+# every flop, through the top and on into the lanes, which together take
+# more than one core period. The tester changes rst_n only on shift edges
+# and holds it through every capture cycle, so there its paths are bound by
+# one shift period (40 ns) instead. The scan testbench asserts that it stays
+# still through every capture cycle.
+if {$mode eq "capture"} {
+  set reset_bound 40.0
+} else {
+  set reset_bound $core_period
+}
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 
 # Bound ring_rst_n to one period of the ring flops' clock and drop its hold
 # check, because it is a raw reset into the ring node's synchronizer (and

@@ -140,6 +140,13 @@ scheme = "reset"
 from = ["trst_n"]
 reason = "the TAP reset asserts asynchronously and releases through its two-flop synchronizer, whose bypass is tied off, so also in test modes"
 
+# core reset in capture, held by the tester from the last shift edge past the capture edge
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "the core reset synchronizer is bypassed in capture, and the tester changes rst_n only while it shifts; the SDC bounds it by one shift period there, and the scan simulation fails if a capture edge sees it changed"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]

@@ -49,8 +49,9 @@ expect swapped_order "FAULT flush load chain 2 " env OUT=$folder/swapped_order t
 # the shift needs SCAN_MODE from the TAP
 expect no_scan_mode "FAIL scan simulation" tests/scan/run.sh $top $lane $top_map $lane_map +no_scan_mode
 
-# the capture mode's bound on the ring inputs holds only while they stay still
+# the capture mode's bounds on the ring inputs and rst_n hold only while they stay still
 expect ring_in_in_capture "FAULT ring inputs changed" tests/scan/run.sh $top $lane $top_map $lane_map +ring_in_in_capture
+expect rst_n_in_capture "FAULT rst_n changed" tests/scan/run.sh $top $lane $top_map $lane_map +rst_n_in_capture
 
 # runs that cannot finish
 expect missing_netlist "FAIL scan simulation: no netlist" env OUT=$folder/missing tests/scan/run.sh $folder/none.v $lane $top_map $lane_map

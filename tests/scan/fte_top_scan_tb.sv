@@ -91,6 +91,23 @@ module fte_top_scan_tb;
     end
   end
 
+  // The same promise covers rst_n, which reaches the reset pins through the
+  // bypassed synchronizers in capture. The testbench keeps it high from the
+  // SCAN_MODE load on, because a low rst_n also clears test_mode.
+  logic rst_n_shifted;
+  logic rst_n_known = 1'b0;
+  int reset_errors;
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      rst_n_shifted <= rst_n;
+      rst_n_known <= 1'b1;
+    end else if (rst_n_known && rst_n !== rst_n_shifted) begin
+      $display("FAULT rst_n changed between the last shift edge and a capture edge");
+      reset_errors++;
+    end
+  end
+
   // What the testbench knows of each chain, position 0 next to scan_in
   logic [LONGEST-1:0] contents [CHAINS];
   logic [LONGEST-1:0] known [CHAINS];
@@ -193,6 +210,9 @@ module fte_top_scan_tb;
     if ($test$plusargs("ring_in_in_capture")) begin
       ring_in_data = ~ring_in_data;
     end
+    if ($test$plusargs("rst_n_in_capture")) begin
+      rst_n = ~rst_n;
+    end
     sample_next(next_state);
     clk = 1'b1;
     #(CAPTURE_HALF);
@@ -220,7 +240,7 @@ module fte_top_scan_tb;
     end
 
     // results
-    total_errors = tap_errors + ring_input_errors;
+    total_errors = tap_errors + ring_input_errors + reset_errors;
     $display("chain  port          flops  shift  load  capture");
     for (int c = 0; c < CHAINS; c++) begin
       $display("%5d  scan_in[%2d]  %5d  %5d  %4d  %7d", c, c, CHAIN_LENGTH[c], shift_errors[c],
