@@ -150,6 +150,8 @@ module fte_xform (
   logic [1:0] pass;
   logic [7:0] pass_cycle;
   logic       last_pass;
+  (* keep *) logic [1:0] last_pass_rank;
+  (* keep *) logic [3:0] last_pass_slot;
   logic       split_pending;
   logic       split_reading;
   logic       split_phase;
@@ -179,6 +181,8 @@ module fte_xform (
       transform_active <= 1'b0;
       pass <= '0;
       pass_cycle <= '0;
+      last_pass_rank <= '0;
+      last_pass_slot <= '0;
       split_pending <= 1'b0;
       power_flags <= '0;
     end else begin
@@ -198,10 +202,14 @@ module fte_xform (
         transform_active <= 1'b1;
         pass <= '0;
         pass_cycle <= '0;
+        last_pass_rank <= '0;
+        last_pass_slot <= '0;
       end else if (transform_active) begin
         if (pass_cycle == 8'(PASS_CYCLES - 1)) begin
           pass_cycle <= '0;
           pass <= pass + 2'd1;
+          last_pass_rank <= {2{pass == 2'd2}};
+          last_pass_slot <= {4{pass == 2'd2}};
         end else begin
           pass_cycle <= pass_cycle + 8'd1;
         end
@@ -421,10 +429,10 @@ module fte_xform (
   always_comb begin
     t_x[0] = rank_a[0];
     t_x[2] = rank_a[1];
-    t_x[1] = last_pass ? rank_a[2] : rank_b[0];
-    t_x[3] = last_pass ? rank_a[3] : rank_b[1];
-    t_y[0] = last_pass ? rank_b[0] : rank_a[2];
-    t_y[2] = last_pass ? rank_b[1] : rank_a[3];
+    t_x[1] = last_pass_rank[0] ? rank_a[2] : rank_b[0];
+    t_x[3] = last_pass_rank[0] ? rank_a[3] : rank_b[1];
+    t_y[0] = last_pass_rank[1] ? rank_b[0] : rank_a[2];
+    t_y[2] = last_pass_rank[1] ? rank_b[1] : rank_a[3];
     t_y[1] = rank_b[2];
     t_y[3] = rank_b[3];
   end
@@ -444,9 +452,9 @@ module fte_xform (
   // output word of each slot, before its twiddles
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      if (last_pass && s[0]) begin
+      if (last_pass_slot[s] && s[0]) begin
         slot_pair[s] = {y_y[{s[1], 1'b1}], y_y[{s[1], 1'b0}]};
-      end else if (last_pass) begin
+      end else if (last_pass_slot[s]) begin
         slot_pair[s] = {y_x[{s[1], 1'b1}], y_x[{s[1], 1'b0}]};
       end else begin
         slot_pair[s] = {y_y[s], y_x[s]};

@@ -29,7 +29,14 @@ set adder_args {}
 if {[info exists level_adder_map]} {
   set adder_args [list -extra-map +/choices/$level_adder_map]
 }
-synth -top $design -flatten -run :fine
+synth -top $design -flatten -run :coarse
+
+# Registers declared (* keep *) are copies that split a wide fanout, and
+# opt_merge would fold them back into one, so their flops are kept too.
+yosys proc
+yosys flatten
+yosys setattr -set keep 1 w:* a:keep %i %ci1 t:\$adff t:\$aldff t:\$adffe t:\$dff t:\$dffe %u %u %u %u %i
+synth -top $design -flatten -run coarse:fine
 synth -top $design -flatten {*}$adder_args -run fine:check
 
 # Registers keep their RTL names, so that chains and equivalence read well.
