@@ -300,32 +300,68 @@ check pin_sides {
   report pin_sides "[expr {$total - [llength $misplaced]}] of $total signal pins on their edge$detail" [expr {![llength $misplaced]}]
 }
 
-# scan chains, traced from scan_in to scan_out through SCD pins and lockup latches
+# scan chains, traced from scan_in to scan_out through scan inputs and lockup latches
 check chain_setting {
   set count [setting chain_count]
   report chain_setting "chain_count $count (target [dict get $target chains])" [expr {$count == [dict get $target chains]}]
 }
 
-# Scan inputs reached from a net, through buffers and delay cells that
-# repair may have put on the chain, and whether the scan_out port is reached
-proc next_elements {net output} {
+# Scan flops are the kit's masters with a scan data and a scan enable pin,
+# so that a flop that repair resized or swapped to another scan type still
+# counts. Buffers, delay cells and inverters are the ones that repair can
+# put on a chain net.
+set scan_masters {}
+set repeaters [dict create]
+check scan_masters {
+  foreach library [[$placed getDataBase] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+        lappend scan_masters $name
+      } elseif {[regexp {^sg13g2_(buf_|dlygate)} $name] && [$master findMTerm X] ne "NULL"} {
+        dict set repeaters $name {X 0}
+      } elseif {[regexp {^sg13g2_inv_} $name] && [$master findMTerm Y] ne "NULL"} {
+        dict set repeaters $name {Y 1}
+      }
+    }
+  }
+  set scan_masters [lsort $scan_masters]
+  if {![llength $scan_masters] || ![llength [dict filter $repeaters value {Y 1}]]} {
+    error "the kit's LEF gives no scan flop or no inverter"
+  }
+  report scan_masters "[llength $scan_masters] scan flop types: [join $scan_masters {, }]" 1
+}
+
+set lockup_latch sg13g2_dllrq_1
+
+# Scan inputs reached from a net through buffers and inverters, each with
+# its polarity, and the polarities at which the scan_out port is reached
+proc next_elements {net inverted output} {
   set found {}
-  set reached 0
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
+  set reached {}
+  set visited [dict create]
+  set pending [list [list $net $inverted]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item current polarity
+    if {[dict exists $visited [$current getId]]} {
+      continue
+    }
+    dict set visited [$current getId] 1
     if {$current eq [$output getNet]} {
-      set reached 1
+      lappend reached $polarity
     }
     foreach iterm [$current getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD" || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
-        lappend found [$iterm getInst]
-      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
-        set driven [[[$iterm getInst] findITerm X] getNet]
+      if {($pin eq "SCD" && $master in $::scan_masters) || ($master eq $::lockup_latch && $pin eq "D")} {
+        lappend found [list $inst $polarity]
+      } elseif {$pin eq "A" && [dict exists $::repeaters $master]} {
+        lassign [dict get $::repeaters $master] output_pin inverts
+        set driven [[$inst findITerm $output_pin] getNet]
         if {$driven ne "NULL"} {
-          lappend nets $driven
+          lappend pending [list $driven [expr {$polarity ^ $inverts}]]
         }
       }
     }
@@ -333,50 +369,72 @@ proc next_elements {net output} {
   return [list $found $reached]
 }
 
-# A chain's flop count, or the place where it breaks
+# A chain's flop count and its inverted shift paths, or the place where it breaks.
+# A flop passes its shift bit on from Q, or inverted from Q_N.
 proc trace_chain {block chain limit} {
   set input [$block findBTerm "scan_in\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
   if {$input eq "NULL" || $output eq "NULL"} {
     return "no port scan_in\[$chain\] or scan_out\[$chain\]"
   }
-  set net [$input getNet]
+  set starts [list [list [$input getNet] 0]]
+  set where "scan_in\[$chain\]"
   set flops 0
-  set steps 0
-  while {$net ne "NULL"} {
-    lassign [next_elements $net $output] next reached
-    if {$reached && [llength $next] == 0} {
-      return $flops
+  set inverted {}
+  for {set steps 0} {$steps <= $limit} {incr steps} {
+    set next {}
+    set reached {}
+    foreach start $starts {
+      lassign $start net polarity
+      lassign [next_elements $net $polarity $output] found ports
+      lappend next {*}$found
+      lappend reached {*}$ports
     }
-    if {[llength $next] != 1} {
-      return "chain $chain breaks after $flops flops at net [$net getName]"
+    if {[llength $reached] && [llength $next] == 0} {
+      if {1 in $reached} {
+        lappend inverted "$where to scan_out\[$chain\]"
+      }
+      return [list $flops $inverted]
     }
-    set element [lindex $next 0]
-    if {[[$element getMaster] getName] ne "sg13g2_dllrq_1"} {
+    if {[llength $next] != 1 || [llength $reached]} {
+      return "chain $chain breaks after $flops flops, at $where"
+    }
+    lassign [lindex $next 0] element polarity
+    set name [string map {\\ ""} [$element getName]]
+    if {$polarity} {
+      lappend inverted "$where to $name"
+    }
+    if {[[$element getMaster] getName] ne $::lockup_latch} {
       incr flops
     }
-    set net [[$element findITerm Q] getNet]
-    if {[incr steps] > $limit} {
-      return "chain $chain loops"
+    set starts {}
+    foreach {pin inverts} {Q 0 Q_N 1} {
+      set iterm [$element findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend starts [list [$iterm getNet] $inverts]
+      }
     }
+    set where $name
   }
-  return "chain $chain ends on an open output"
+  return "chain $chain loops"
 }
 
 check chains {
   set instances [$placed getInsts]
   set scan_flops 0
   foreach inst $instances {
-    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] getName] in $scan_masters} {
       incr scan_flops
     }
   }
   set lengths {}
   set breaks {}
+  set inversions {}
   for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     set traced [trace_chain $placed $chain [llength $instances]]
-    if {[string is integer -strict $traced]} {
-      lappend lengths $traced
+    if {[llength $traced] == 2 && [string is integer -strict [lindex $traced 0]]} {
+      lappend lengths [lindex $traced 0]
+      lappend inversions {*}[lindex $traced 1]
     } else {
       lappend breaks $traced
     }
@@ -390,6 +448,14 @@ check chains {
     report chain_count "[llength $lengths] chains of [join $lengths {, }] flops" [expr {$shortest > 0}]
     report chain_balance [format "shortest %.1f%% below the longest (at most %.0f%%)" $spread $chain_spread_limit] \
       [expr {$spread <= $chain_spread_limit}]
+
+    # An odd number of inversions between two elements would make the
+    # shift simulation's chain map wrong.
+    if {[llength $inversions]} {
+      report chain_polarity "inverted shift paths ([llength $inversions]): [join [lrange $inversions 0 2] {; }]" 0
+    } else {
+      report chain_polarity "no shift path inverted" 1
+    }
 
     # Every scan flop of this level sits in one of the chains.
     set stitched [tcl::mathop::+ {*}$lengths]

@@ -10,7 +10,7 @@ failed = 0
 
 # checks that each sign-off step must have run, by the end of its folder's name
 EXPECTED = {
-    "_bench": {"lock", "design", "bench"},
+    "_bench": {"lock", "design", "bench", "coverage"},
     "_mutants": {"mutants"},
     "_early": {"lock", "sdc", "constrained", "exceptions"},
 }

@@ -66,12 +66,15 @@ load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "tb/cells/sram_core.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v", "tb/cells/sram_core.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v", "tb/cells/sram_core.sv"]
 
 # The lane is tested where it stands, by the top's bench, so its power is that
 # of the top's workload at u_lane0 over the window with all four lanes
@@ -84,9 +87,11 @@ to_ns = "full_load_end_ns"
 # the top's own memories, for the top's bench only
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v", "tb/cells/sram_core.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "tb/cells/sram_core.sv"]
 
 [[extra_bench]]
 top = "fte_lane_tb"
@@ -101,6 +106,8 @@ plusargs = [
   "+test=backpressure",
   "+test=reset",
   "+test=bist",
+  "+test=bist_fault +fault_memory=1 +sram_fault=u_trig. +sram_fault_bit=21",
+  "+test=bist_fault +fault_memory=3 +sram_fault=g_spectrum[1]. +sram_fault_bit=5 +sram_fault_value=0",
 ]
 
 # scan is stitched after global placement

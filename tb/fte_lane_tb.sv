@@ -1336,6 +1336,25 @@ module fte_lane_tb;
     test_mode = 1'b0;
   endtask
 
+  // With the lane idle, no BIST and no table access, no memory read is due,
+  // so the SRAM model counts every access that a memory still takes.
+  task automatic watch_idle_memories(input int cycles, input string what);
+    logic [31:0] status;
+    cfg_access(1'b0, STATUS_ADDRESS, '0, status);
+    if (status[0] !== 1'b1 || bist_run !== 1'b0) begin
+      report_error($sformatf("%s: lane status %h, not idle", what, status[2:0]));
+      return;
+    end
+    fte_sram_watch::idle_accesses = 0;
+    fte_sram_watch::idle = 1'b1;
+    wait_cycles(cycles);
+    fte_sram_watch::idle = 1'b0;
+    if (fte_sram_watch::idle_accesses != 0) begin
+      report_error($sformatf("%s: %0d memory accesses while the lane was idle, the first in %s", what,
+                             fte_sram_watch::idle_accesses, fte_sram_watch::first_idle_access));
+    end
+  endtask
+
   task automatic bist_start();
     @(negedge clk);
     bist_run = 1'b1;
@@ -1404,6 +1423,36 @@ module fte_lane_tb;
     wait_drained(40000, "after BIST");
   endtask
 
+  // March C- with a fault in one memory, which the SRAM model places by
+  // +sram_fault or +sram_couple: exactly memory +fault_memory must fail
+  // (0 model table, 1 trig table, 2 and 3 spectrum buffers 0 and 1).
+  task automatic test_bist_fault();
+    int faulty;
+    int waited;
+
+    if (!$value$plusargs("fault_memory=%d", faulty) || faulty < 0 || faulty > 3) begin
+      report_error("+fault_memory must give a memory from 0 to 3");
+      finish_bench();
+    end
+
+    bist_start();
+    waited = 0;
+    while (bist_done !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20 * MARCH_ACCESSES) begin
+        report_error("March C- did not finish");
+        finish_bench();
+      end
+    end
+    wait_cycles(50);
+    if (bist_done !== 1'b1 || bist_fail !== 4'(1 << faulty)) begin
+      report_error($sformatf("after March C- with memory %0d faulty: bist_done %b bist_fail %b", faulty, bist_done,
+                             bist_fail));
+    end
+    bist_stop();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1427,6 +1476,7 @@ module fte_lane_tb;
     reset_request = RESET_CYCLES;
     wait_reset_done();
     wait_cycles(2);
+    watch_idle_memories(64, "after reset");
 
     if (test_name == "config") begin
       test_config();
@@ -1444,12 +1494,15 @@ module fte_lane_tb;
       test_reset();
     end else if (test_name == "bist") begin
       test_bist();
+    end else if (test_name == "bist_fault") begin
+      test_bist_fault();
     end else begin
       report_error($sformatf("unknown test %s", test_name));
     end
 
-    // nothing more may come out of the lane
+    // nothing more may come out of the lane, and no memory may be read
     wait_cycles(ITERATION_BUDGET + 50);
+    watch_idle_memories(ITERATION_BUDGET, "at the end");
     $display("lane bench: %0d cycles, %0d results checked, %0d configuration accesses, %0d resets",
              edge_count, results_checked, accesses_done, resets_done);
     finish_bench();

@@ -2023,7 +2023,7 @@ module fte_top_tb;
     repeat (4) @(negedge ring_clk);
   endtask
 
-  task automatic run_mbist(input bit idle_after = 1'b1);
+  task automatic run_mbist(input bit idle_after = 1'b1, input logic [39:0] expected = MBIST_ALL_PASS);
     logic [39:0] value;
     logic [39:0] previous;
     logic [63:0] data_out;
@@ -2060,8 +2060,12 @@ module fte_top_tb;
         break;
       end
     end
-    if (value !== MBIST_ALL_PASS) begin
-      fail($sformatf("MBIST_STATUS %h, expected %h", value, MBIST_ALL_PASS));
+    if (value !== expected) begin
+      fail($sformatf("MBIST_STATUS %h, expected %h", value, expected));
+    end
+    read_mbist_status(value);
+    if (value !== expected) begin
+      fail($sformatf("MBIST_STATUS %h on the second read, expected %h held", value, expected));
     end
     if (!seen_running) begin
       fail("STATUS never showed the BIST bit");
@@ -2090,6 +2094,45 @@ module fte_top_tb;
       dut_trig[i] = '0;
     end
   endfunction
+
+  // March C- with a fault in one memory, which the SRAM model places by
+  // +sram_fault or +sram_couple: exactly memory +fault_memory must fail.
+  task automatic test_mbist_fault();
+    int          faulty;
+    logic [39:0] expected;
+
+    if (!$value$plusargs("fault_memory=%d", faulty) || faulty < 0 || faulty > 18) begin
+      fail("+fault_memory must give a memory from 0 to 18");
+    end
+    expected = MBIST_ALL_PASS;
+    expected[2 * faulty + 1] = 1'b1;
+    expected[39] = 1'b0;
+
+    wait_tap_out_of_reset();
+    @(negedge tck);
+    tms = 1'b0;
+    tap_idle(1);
+    step($sformatf("memory BIST with memory %0d faulty", faulty));
+    run_mbist(1'b1, expected);
+  endtask
+
+  // With IDLE set, no BIST and no table access, no memory read is due, so
+  // the SRAM model counts every access that a memory still takes.
+  task automatic watch_idle_memories(input int cycles, input string what);
+    logic [31:0] status;
+    read_reg(ADDR_STATUS, status);
+    if (status[0] !== 1'b1 || status[2] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h, engine not idle", what, status));
+    end
+    fte_sram_watch::idle_accesses = 0;
+    fte_sram_watch::idle = 1'b1;
+    wait_cycles(cycles);
+    fte_sram_watch::idle = 1'b0;
+    if (fte_sram_watch::idle_accesses != 0) begin
+      fail($sformatf("%s: %0d memory accesses while the engine was idle, the first in %s", what,
+                     fte_sram_watch::idle_accesses, fte_sram_watch::first_idle_access));
+    end
+  endtask
 
   // A BIST run with MBIST_STATUS captured every ONSET_STRIDE core cycles
   // from first cycles after the request. The first capture that is not zero
@@ -2482,7 +2525,7 @@ module fte_top_tb;
     finished = 1'b0;
     #(0.002);
     case (test_name)
-      "workload", "registers", "resets", "reset_minimum", "reset_crossing", "tap", "errors": ;
+      "workload", "registers", "resets", "reset_minimum", "reset_crossing", "tap", "errors", "mbist_fault": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2544,6 +2587,14 @@ module fte_top_tb;
   end
 
   initial begin
+    wait (started);
+    if (test_name == "mbist_fault") begin
+      test_mbist_fault();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
     real limit_us;
 
     for (int i = 0; i < 512; i++) begin
@@ -2571,10 +2622,12 @@ module fte_top_tb;
     if (test_name != "reset_minimum" && test_name != "tap") begin
       wait_ring_out_of_reset();
       wait_core_ready();
+      watch_idle_memories(64, "after reset");
     end
 
     started = 1'b1;
     wait (finished);
+    watch_idle_memories(600, "at the end");
 
     if (ring_responses.size() != 0 || ring_forwards.size() != 0) begin
       fail("ring packets left over");

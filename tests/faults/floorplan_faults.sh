@@ -1,5 +1,6 @@
 #!/bin/bash
-# Each fault must make scripts/check_floorplan.tcl fail at the named check.
+# Each fault must make scripts/check_floorplan.tcl fail at the named check,
+# and each edit that leaves the block correct must pass.
 set -u
 design=${DESIGN:-fte_lane}
 folder=build/faults/$design
@@ -21,15 +22,22 @@ expect() {
   fi
 }
 
-# the clean block passes
-if DESIGN=$design $openroad scripts/check_floorplan.tcl > $folder/clean.log 2>&1; then
-  echo "clean $design: passes"
-else
-  echo "clean $design: fails (see $folder/clean.log)"
-  status=1
-fi
+# a block that is still correct must pass
+expect_pass() {
+  local name=$1
+  shift
+  if env DESIGN=$design "$@" $openroad scripts/check_floorplan.tcl > $folder/$name.log 2>&1; then
+    echo "$name $design: passes"
+  else
+    echo "$name $design: fails (see $folder/$name.log)"
+    status=1
+  fi
+}
 
-for fault in rotated_macro loose_core broken_chain; do
+expect_pass clean
+
+for fault in rotated_macro loose_core broken_chain other_scan_flop unchained_scan_flop buffered_chain open_buffer \
+  inverter_pair inverted_chain; do
   DESIGN=$design FAULT=$fault OUTPUT=$folder/$fault.odb $openroad tests/faults/floorplan_faults.tcl > $folder/$fault.make.log 2>&1 || {
     echo "fault $fault: could not be made (see $folder/$fault.make.log)"
     status=1
@@ -39,6 +47,14 @@ done
 expect rotated_macro orientation PLACED_DB=$folder/rotated_macro.odb
 expect loose_core utilization FLOORPLAN_DB=$folder/loose_core.odb
 expect broken_chain chain_count PLACED_DB=$folder/broken_chain.odb
+
+# chains through other scan flop types, buffers and inverters
+expect_pass other_scan_flop PLACED_DB=$folder/other_scan_flop.odb
+expect unchained_scan_flop chain_cover PLACED_DB=$folder/unchained_scan_flop.odb
+expect_pass buffered_chain PLACED_DB=$folder/buffered_chain.odb
+expect open_buffer chain_count PLACED_DB=$folder/open_buffer.odb
+expect_pass inverter_pair PLACED_DB=$folder/inverter_pair.odb
+expect inverted_chain chain_polarity PLACED_DB=$folder/inverted_chain.odb
 
 sed -e 's/^set sram_halo .*/set sram_halo 10.0/' flow/$design/setup.tcl > $folder/small_halo.tcl
 expect small_halo halo_setting SETTINGS=$folder/small_halo.tcl
