@@ -7,9 +7,8 @@ module fte_top_mbist_tb;
   localparam time RING_HALF = 20ns;
   localparam int MEMORIES = 19;
   localparam int POLLS = 400;
-
-  localparam logic [3:0] MBIST_CTRL = 4'b0101;
-  localparam logic [3:0] MBIST_STATUS = 4'b0110;
+  localparam int ALL_DONE = 2 * MEMORIES;
+  localparam int ALL_PASSED = 2 * MEMORIES + 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -89,7 +88,7 @@ module fte_top_mbist_tb;
   initial begin
     logic [63:0] captured;
     logic [63:0] status;
-    logic [3:0] captured_ir;
+    logic [IR_LENGTH-1:0] captured_ir;
     logic unused;
     int errors;
     int polls;
@@ -104,16 +103,16 @@ module fte_top_mbist_tb;
     repeat (20) @(posedge clk);
 
     check_idcode(errors);
-    tap_instruction(MBIST_STATUS, captured_ir);
-    tap_data(40, '0, status);
-    if (status[39:0] !== '0) begin
-      $display("FAULT MBIST_STATUS reads %h before any run", status[39:0]);
+    tap_instruction(IR_MBIST_STATUS, captured_ir);
+    tap_data(MBIST_STATUS_LENGTH, '0, status);
+    if (status[MBIST_STATUS_LENGTH-1:0] !== '0) begin
+      $display("FAULT MBIST_STATUS reads %h before any run", status[MBIST_STATUS_LENGTH-1:0]);
       errors++;
     end
 
     // request
-    tap_instruction(MBIST_CTRL, captured_ir);
-    tap_data(1, 64'd1, captured);
+    tap_instruction(IR_MBIST_CTRL, captured_ir);
+    tap_data(MBIST_CTRL_LENGTH, 64'd1, captured);
     started = $realtime;
     if (captured[0] !== 1'b0) begin
       $display("FAULT MBIST_CTRL captured %b before the request", captured[0]);
@@ -121,14 +120,14 @@ module fte_top_mbist_tb;
     end
 
     // poll until all 19 are done
-    tap_instruction(MBIST_STATUS, captured_ir);
+    tap_instruction(IR_MBIST_STATUS, captured_ir);
     polls = 0;
     do begin
-      tap_data(40, '0, status);
+      tap_data(MBIST_STATUS_LENGTH, '0, status);
       polls++;
-    end while (status[38] !== 1'b1 && polls < POLLS);
+    end while (status[ALL_DONE] !== 1'b1 && polls < POLLS);
     finished = $realtime;
-    if (status[38] !== 1'b1) begin
+    if (status[ALL_DONE] !== 1'b1) begin
       $display("FAULT no BIST end after %0d status reads", polls);
       errors++;
     end
@@ -136,22 +135,23 @@ module fte_top_mbist_tb;
              finished - started, (finished - started) / (2 * CLK_HALF), polls);
 
     // per-memory status
-    $display("memory  name                      done  fail");
+    $display("memory  name                      done  fail  bits");
     for (int m = 0; m < MEMORIES; m++) begin
-      $display("%6d  %-24s  %4b  %4b", m, memory_name(m), status[2*m], status[2*m+1]);
+      $display("%6d  %-24s  %4b  %4b  %0d,%0d", m, memory_name(m), status[2*m], status[2*m+1], 2 * m, 2 * m + 1);
       if (status[2*m] !== 1'b1 || status[2*m+1] !== 1'b0) begin
         $display("FAULT memory %0d (%s): done %b, fail %b", m, memory_name(m), status[2*m], status[2*m+1]);
         errors++;
       end
     end
-    $display("MBIST_STATUS %h: all done %b, all passed %b", status[39:0], status[38], status[39]);
-    if (status[39] !== 1'b1) begin
+    $display("MBIST_STATUS %h: all done %b (bit %0d), all passed %b (bit %0d)", status[MBIST_STATUS_LENGTH-1:0],
+             status[ALL_DONE], ALL_DONE, status[ALL_PASSED], ALL_PASSED);
+    if (status[ALL_PASSED] !== 1'b1) begin
       errors++;
     end
 
     // end the request
-    tap_instruction(MBIST_CTRL, captured_ir);
-    tap_data(1, 64'd0, captured);
+    tap_instruction(IR_MBIST_CTRL, captured_ir);
+    tap_data(MBIST_CTRL_LENGTH, 64'd0, captured);
     if (captured[0] !== 1'b1) begin
       $display("FAULT MBIST_CTRL captured %b during the run", captured[0]);
       errors++;

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Scan shift simulation of the top netlist with the lane netlist in each lane instance
 # usage: tests/scan/run.sh [TOP LANE [TOP_MAP LANE_MAP [PLUSARGS...]]]   (netlists as .v or .odb)
+# TEST_MAP_TABLES names tables that scripts/test_map.py wrote for other netlists than the map's
 set -u
 check="scan simulation"
 out=${OUT:-build/scan_sim}
@@ -23,7 +24,8 @@ done
 
 # chains in the netlists, and the tables for the testbench
 python3 tests/scan/scan_chains.py --top $out/fte_top.v --lane $out/fte_lane.v --top-map $out/fte_top_chains.txt \
-  --lane-map $out/fte_lane_chains.txt --liberty $liberty --tables $out/chains.svh.new | tee $out/structure.log
+  --lane-map $out/fte_lane_chains.txt --liberty $liberty --tables $out/chains.svh.new --summary $out/chains.json \
+  | tee $out/structure.log
 structure=${PIPESTATUS[0]}
 [ -s $out/chains.svh.new ] || fail "no chain tables"
 replace_if_changed $out/chains.svh.new $out/chains.svh
@@ -33,4 +35,9 @@ build fte_top_scan_tb $models $out/fte_lane.v $out/fte_top.v tests/scan/fte_top_
 simulate fte_top_scan_tb "$@"
 grep -q "^PASS scan simulation" $out/simulation.log || fail "see $out/simulation.log"
 [ $structure -eq 0 ] || fail "the chain structure has faults"
+
+# the chains as simulated against the test access map
+python3 tests/scan/check_map.py scan --log $out/simulation.log --tables $out/chains.svh --summary $out/chains.json \
+  ${TEST_MAP_TABLES:+--generated $TEST_MAP_TABLES} | tee $out/map.log
+[ ${PIPESTATUS[0]} -eq 0 ] || fail "the simulation and the test access map differ (see $out/map.log)"
 echo "PASS scan: every chain shifted, loaded, captured and unloaded through the top ports"

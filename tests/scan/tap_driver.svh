@@ -4,6 +4,18 @@
 
 localparam time TCK_HALF = 25ns;
 
+// Instructions and register lengths, compared with doc/test_access.rst by check_map.py
+localparam int IR_LENGTH = 4;
+localparam logic [IR_LENGTH-1:0] IR_IDCODE = 4'b0001;
+localparam logic [IR_LENGTH-1:0] IR_BYPASS = 4'b1111;
+localparam logic [IR_LENGTH-1:0] IR_SCAN_MODE = 4'b0100;
+localparam logic [IR_LENGTH-1:0] IR_MBIST_CTRL = 4'b0101;
+localparam logic [IR_LENGTH-1:0] IR_MBIST_STATUS = 4'b0110;
+localparam int IDCODE_LENGTH = 32;
+localparam int MBIST_CTRL_LENGTH = 1;
+localparam int MBIST_STATUS_LENGTH = 40;
+localparam logic [IDCODE_LENGTH-1:0] IDCODE = 32'h1F7E_0001;
+
 task automatic tap_clock(input logic mode, input logic data, output logic sampled);
   tms = mode;
   tdi = data;
@@ -21,14 +33,14 @@ task automatic tap_reset();
 endtask
 
 // From Run-Test/Idle through Shift-IR and Update-IR back to Run-Test/Idle
-task automatic tap_instruction(input logic [3:0] code, output logic [3:0] captured);
+task automatic tap_instruction(input logic [IR_LENGTH-1:0] code, output logic [IR_LENGTH-1:0] captured);
   logic unused;
   tap_clock(1'b1, 1'b0, unused);
   tap_clock(1'b1, 1'b0, unused);
   tap_clock(1'b0, 1'b0, unused);
   tap_clock(1'b0, 1'b0, unused);
-  for (int i = 0; i < 4; i++) begin
-    tap_clock(i == 3, code[i], captured[i]);
+  for (int i = 0; i < IR_LENGTH; i++) begin
+    tap_clock(i == IR_LENGTH - 1, code[i], captured[i]);
   end
   tap_clock(1'b1, 1'b0, unused);
   tap_clock(1'b0, 1'b0, unused);
@@ -52,10 +64,10 @@ endtask
 task automatic check_idcode(output int errors);
   logic [63:0] captured;
   tap_reset();
-  tap_data(32, '0, captured);
+  tap_data(IDCODE_LENGTH, '0, captured);
   errors = 0;
-  if (captured[31:0] !== 32'h1F7E_0001) begin
-    $display("FAULT IDCODE reads %h, not 1f7e0001", captured[31:0]);
+  if (captured[IDCODE_LENGTH-1:0] !== IDCODE) begin
+    $display("FAULT IDCODE reads %h, not %h", captured[IDCODE_LENGTH-1:0], IDCODE);
     errors = 1;
   end
 endtask
