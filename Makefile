@@ -204,18 +204,21 @@ mbist-sim:
 	tests/mbist/run.sh $(SIM_NETLISTS)
 
 # Both levels to GDS from a clean checkout, a full sign-off run of each,
-# and the project's own checks on the final netlists and databases. Every
-# step runs; the target fails at the end if any did.
+# and the project's own checks on the final netlists and databases. The
+# lane's run goes on beside the top's build, which needs only the lane's
+# views. Every step runs; the target fails at the end if any did.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 FINAL_SIMS := build/fte_top_eco/final.odb build/fte_lane/final.odb
 .PHONY: signoff own-final
 signoff:
 	$(MAKE) lane-gds lane-views
 	status=0; \
-	signoff run signoff/fte_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_fte_lane.log 2>&1 || status=1; \
-	tail -n 1 build/signoff_fte_lane.log; \
+	signoff run signoff/fte_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_fte_lane.log 2>&1 & lane_run=$$!; \
 	$(MAKE) top-gds top-eco || status=1; \
-	signoff run signoff/fte_top.toml -j $(SIGNOFF_JOBS) > build/signoff_fte_top.log 2>&1 || status=1; \
+	wait $$lane_run || status=1; \
+	tail -n 1 build/signoff_fte_lane.log; \
+	signoff run signoff/fte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_fte_top.log 2>&1 || status=1; \
 	tail -n 1 build/signoff_fte_top.log; \
 	$(MAKE) -k own-final || status=1; \
 	exit $$status
@@ -227,3 +230,5 @@ own-final:
 	DESIGN=fte_lane PLACED_DB=build/fte_lane/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	DESIGN=fte_top PLACED_DB=build/fte_top_eco/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	$(MAKE) flat-timing
+
+include flow/views.mk

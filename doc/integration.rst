@@ -1,0 +1,453 @@
+Integration notes
+=================
+
+``fte_top`` is delivered as one hard block for the camera-head chip. It
+holds the spine logic, three SRAMs and four placed copies of the hardened
+``fte_lane``, and it is built with every layer of the IHP SG13G2 stack up to
+TopMetal2. The chip sees a 3,347.04 x 1,678.32 um rectangle (5.617 mm2)
+with signal pins on its north, west and east edges, twenty supply taps on
+TopMetal2, three clocks (core, register ring and TAP) and three resets. The
+ports and their behaviour are specified in the interface specification,
+and the scan chains and TAP instructions in the test access notes.
+
+Figures come from the recorded runs and name their run. The release run's
+figures will replace them, topic by topic.
+
+Views
+-----
+
+``make views`` writes the hand-off set into ``build/views`` from the final
+databases of both levels (the top's after its second ECO round). The lane
+views come with them because the top's timing views are built on the
+lanes' own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``fte_top.gds``
+     - the top with its four lane instances, all cells and SRAMs included
+   * - ``fte_top.v``, ``fte_lane.v``
+     - final netlists, without supply pins
+   * - ``fte_top.lef``, ``fte_lane.lef``
+     - abstracts: pins, supply pins and obstructions
+   * - ``fte_top_CORNER.lib``, ``fte_lane_CORNER.lib``
+     - timing views at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``, functional mode
+   * - ``fte_top_CORNER.spef``, ``fte_lane_CORNER.spef``
+     - extracted parasitics at the same three corners
+   * - ``fte_top_MODE.sdc``, ``fte_lane_MODE.sdc``
+     - constraints of the modes ``func``, ``shift``, ``capture`` and ``bist``
+
+The SDC files are the project's constraints resolved on the routed
+database. Port delays count from the mean clock arrival at the registers,
+so each delay names a register clock pin with ``-reference_pin``, and the
+SDC must be read with the final netlist and its parasitics. The timing views
+are written with ideal drivers at the ports, as the top itself reads the
+lanes, so the parent's own driver and wire are timed in the parent.
+
+Outline and pins
+----------------
+
+The core sits 4.32 um inside the east and west die edges and 3.78 um inside
+the north and south edges. The lanes stand in a row along the south edge,
+which has no pins. Pins are 0.30 x 1.00 um on Metal4 on the north edge and
+1.00 x 0.30 um on Metal3 on the west and east edges, each touching the die
+edge. Positions are pin centres, with the die's lower left corner at 0, 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - position (um)
+   * - north
+     - ``clk``, ``rst_n``
+     - Metal4
+     - x = 1,672.80 and 1,677.60
+   * - north
+     - ``ring_clk``, ``ring_in_data[15:0]``, ``ring_in_valid``,
+       ``ring_out_data[15:0]``, ``ring_out_valid``, ``ring_rst_n``
+     - Metal4
+     - x = 480.00 to 530.40, 1.44 apart, in that order
+   * - north
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - Metal4
+     - x = 535.20 to 559.20, 4.80 apart, in that order
+   * - north
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - Metal4
+     - x = 600.00 to 627.36, 1.44 apart, ``scan_in`` and ``scan_out`` of
+       each bit side by side
+   * - north
+     - ``scan_en``, ``scan_in[15:10]``, ``scan_out[15:10]``
+     - Metal4
+     - x = 2,520.00 to 2,537.28, 1.44 apart
+   * - west
+     - ``spec_data[15:0]``, ``spec_last``, ``spec_ready``, ``spec_valid``
+     - Metal3
+     - y = 1,299.90 to 1,322.58, 1.26 apart
+   * - east
+     - ``res_data[63:0]``, ``res_ready``, ``res_valid``
+     - Metal3
+     - y = 1,299.90 to 1,381.80, 1.26 apart
+
+Bus bits run in ascending order (``spec_data[0]`` lowest, ``ring_in_data[0]``
+westmost). The spectrum and result pins lie level with the spine, above the
+lanes, so the sensor deserializer and the result receiver are best placed to
+the west and east of the block at that height.
+
+Keep-outs and routing
+---------------------
+
+The block uses every routing layer. Signals run on Metal2 to TopMetal2 at
+the top and on Metal1 to Metal5 inside the lanes, and the supply grids use
+Metal1, Metal5, TopMetal1 and TopMetal2. The abstract therefore obstructs
+Metal1 to TopMetal2 over the whole outline, and the parent routes no wire
+across the block. Because TopMetal2 is the top layer of the kit, no chip
+supply strap can pass over the block either. The parent reaches the signal
+pins from outside the die edge on the pin's own layer.
+
+Supply
+------
+
+Supply nets are ``VDD`` and ``VSS`` (each SRAM's array supply joins
+``VDD``). The top's grid has Metal1 rails, 3 um TopMetal1 straps and 4 um
+TopMetal2 straps, both at a 60 um pitch, and the TopMetal2 straps join the
+lanes' TopMetal1 pins. The southmost TopMetal2 strap of each rail, which
+carries the lanes' current to the south taps, is widened to 22 um (``VSS``)
+and 18 um (``VDD``) with a full TopVia2 array at every TopMetal1 crossing.
+
+The supply enters through five taps a rail on the northmost and five on the
+southmost TopMetal2 strap of that rail, twenty in all. Every tap is a
+10 x 4 um TopMetal2 pin shape, and the parent must connect every one of
+them, because the sign-off feeds the grid there and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - strap
+     - tap y (um)
+     - tap x, left edge (um)
+   * - ``VDD``
+     - northmost
+     - 1,657.78 to 1,661.78
+     - 338.16, 1,005.84, 1,673.52, 2,341.20, 3,008.88
+   * - ``VSS``
+     - northmost
+     - 1,627.78 to 1,631.78
+     - the same five
+   * - ``VSS``
+     - southmost
+     - 7.78 to 11.78
+     - the same five
+   * - ``VDD``
+     - southmost
+     - 37.78 to 41.78
+     - the same five
+
+The taps sit on the straps, away from the die edge, because TopMetal2 runs
+east and west here and a stub to the edge would cross the other rail's strap.
+Note that the northmost ``VDD`` strap and the southmost ``VSS`` strap are the
+outermost on their edges, so the other rail's taps on each edge lie behind
+them.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is taken over the window of the top bench's sustained workload in
+which all four lanes iterate while the transform runs, at the typical
+corner and at 120 MHz. The top's figure counts each lane at its own run's
+power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - full-load window of the ``workload`` test
+     - 1,203.42 us to 1,303.56 us
+     - both sign-off runs below
+   * - power, whole block, full load
+     - 196.9 mW
+     - top sign-off run after the second ECO round (flow of commit f259361)
+   * - power, one lane, full load
+     - 35.3 mW
+     - lane sign-off run (flow of commit 9d9ca88)
+
+The static drop limit is 2% per rail at 1.25 times full-load power. Drop is
+linear in current, so that is 1.6% at full load, shared as 1.0% for the
+top's grid (from the taps to the lanes' pins and the top's own cells) and
+0.6% inside a lane. Each level's sign-off run measures its own share at
+full-load power. The top's run draws each lane's current at the lane's
+TopMetal1 pins, and the lane's run feeds those pins as ideal supplies, so
+the two shares add up. ``scripts/ir_combined.py`` adds them per rail from
+the two runs' reports and scales the sum by 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top's grid
+     - lane
+     - sum at full load
+     - at 1.25 times full load (limit 2%)
+   * - ``VDD``
+     - 0.80%
+     - 0.05%
+     - 0.85%
+     - 1.06%
+   * - ``VSS``
+     - 0.78%
+     - 0.05%
+     - 0.83%
+     - 1.04%
+
+The top's shares are from the top sign-off run of the flow of commit
+9d9ca88 and the lane's from the lane sign-off run of the same flow. The
+sums are worked from those two figures by hand, and the release figures will
+come from the script.
+
+Clock
+-----
+
+``clk`` enters at the middle of the north edge, in a 30 um gap between the
+two transform memories, and a trunk along the spine feeds the top's
+registers and a tap at each lane's ``clk`` pin. Each lane builds its own tree
+from there. There is no clock output, and ``ring_clk`` and ``tck`` each
+reach only their own small domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - limit
+     - value
+     - run
+   * - insertion, ``clk`` port to registers through the hierarchy
+     - 5.1 ns
+     - 3.76 ns
+     - flat timing on both final netlists (flow of commit 9d9ca88)
+   * - skew over all core registers and SRAM clock pins of both levels
+     - 0.6 ns
+     - 1.082 ns, not met
+     - flat timing after the second ECO round (flow of commit f259361)
+   * - skew of the top's own registers, as its sign-off reads it
+     -
+     - 0.503 ns
+     - top sign-off run (flow of commit 9d9ca88)
+   * - lane: mean arrival from its ``clk`` pin, skew
+     - 1.8 ns (budget)
+     - 1.666 ns, 0.250 ns
+     - lane sign-off run (flow of commit 9d9ca88)
+
+The chip's clock tree must treat the block's ``clk`` pin as a sink with the
+insertion given above. The port budgets below count from the registers'
+mean arrival, so the parent balances its own registers that face the engine
+against that arrival and not against the pin.
+
+Port timing
+-----------
+
+Each budget is the time left outside the block, set as the ``-max`` input or
+output delay from the mean clock arrival at the block's registers. The
+``-min`` delay is 0 on every port. The block is timed with an
+``sg13g2_buf_4`` driving every input and 10 fF on every port. ``clk`` is
+8.333 ns in ``func``, ``capture`` and ``bist`` and 40 ns in ``shift``,
+``ring_clk`` is 40 ns and ``tck`` is 50 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share
+     - ``func``
+     - ``shift``
+     - ``capture``
+     - ``bist``
+   * - ``spec_valid``, ``spec_data``, ``spec_last``, ``spec_ready``
+     - 65% of ``clk``
+     - 5.416 ns
+     - 26.0 ns
+     - 5.416 ns
+     - 5.416 ns
+   * - ``res_valid``, ``res_data``, ``res_ready``
+     - 45% of ``clk``
+     - 3.750 ns
+     - 18.0 ns
+     - 3.750 ns
+     - 3.750 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - 40% of the ring flops' clock
+     - 16.0 ns (``ring_clk``)
+     - 16.0 ns (``clk``)
+     - 3.333 ns (``clk``)
+     - 16.0 ns (``ring_clk``)
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - 40% of ``tck``
+     - 20.0 ns
+     - 20.0 ns
+     - 20.0 ns
+     - 20.0 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 40% of ``clk``
+     - 3.333 ns
+     - 16.0 ns
+     - 3.333 ns
+     - 3.333 ns
+
+The spectrum port is the tight one. With 65% of the period outside, the
+block keeps 2.917 ns for its port register and for ``spec_ready``, which
+leaves a flop directly. For example, ``spec_data`` from a deserializer
+flop on the chip's clock tree must reach the pin within the 65% budget,
+counted from the block's mean register arrival and with the chip's wire
+included.
+
+In ``capture`` the ring inputs launch nothing at speed, because
+``ring_clk`` is stopped and the tester holds ``ring_in_*`` through the
+capture edge. Their paths into the ring flops are therefore bound by one
+ring period (40 ns) in that mode. The resets have no hold check and are
+bound as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - bound
+   * - ``rst_n``
+     - one ``clk`` period; in ``capture``, where its synchronizer is
+       bypassed, one shift period (40 ns)
+   * - ``ring_rst_n``
+     - one ``ring_clk`` period in ``func`` and ``bist``, one ``clk``
+       period in ``shift`` and ``capture``
+   * - ``trst_n``
+     - one ``tck`` period
+
+Resets
+------
+
+The three resets are active low and independent. Each is released
+through a two-flop synchronizer on its own clock, so that clock must run
+while the reset is held. ``ring_rst_n`` and ``trst_n`` assert at once.
+``rst_n`` asserts through its synchronizer too, on a ``clk`` edge, because
+an asynchronous assertion could disturb a stored SRAM word and the tables
+must survive ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles, with ``clk`` running
+     - the core at both levels and ``test_mode``, not the tables
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the ring node
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - the TAP, its instruction (to ``IDCODE``), ``test_mode`` and the
+       BIST request
+
+At power-up the chip must hold all three low until their clocks have run
+for the lengths above. ``trst_n`` must be asserted at power-up, because the
+TAP's controller and instruction register power up at random and no other
+reset clears them. The resets may then be released in any order. A ring
+access that arrives while the core is still in reset is answered
+``RESET``, and the spectrum port can take a sample in the first cycle after
+``rst_n`` ends.
+
+Test modes
+----------
+
+``scan_en`` comes from the chip and ``test_mode`` from the block's own TAP.
+Both are held static for the whole of a mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``ring_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 120 MHz
+     - running
+   * - ``shift``
+     - 1
+     - 1
+     - 25 MHz
+     - held low
+   * - ``capture``
+     - 0
+     - 1
+     - 120 MHz
+     - held low
+   * - ``bist``
+     - 0
+     - 0
+     - 120 MHz
+     - running
+
+Scan is entered with the engine idle by loading ``SCAN_MODE`` (0100) into
+the TAP's instruction register. ``test_mode`` is set at Update-IR. It
+bypasses the reset synchronizers and moves the ring flops onto ``clk``, so
+the tester must hold ``rst_n`` and ``ring_rst_n`` high throughout, since a
+pulse on ``rst_n`` clears ``test_mode``. Scan is left by updating any other
+instruction, by Test-Logic-Reset, by ``trst_n`` or by ``rst_n``. After scan
+every flop holds test data, so the core must be reset with ``rst_n`` before
+functional use.
+
+Memory BIST runs with ``clk`` at 120 MHz and ``scan_en`` and ``test_mode``
+low. Update-DR of ``MBIST_CTRL`` (0101) with 1 requests it. The engine
+closes the spectrum port at the next column boundary and starts March C- on
+all 19 memories once it is idle. ``MBIST_STATUS`` (0110) reads zeros until
+every memory is done, then done and fail for each memory, with bit 39 set
+when all passed. Update-DR of ``MBIST_CTRL`` with 0 returns the memories to
+function, and the tables must then be loaded again because BIST overwrites
+them.
+
+Not signed off
+--------------
+
+The lane is signed off (SIGNOFF PASS, flow of commit 9d9ca88), and the top
+is not. The top's sign-off run after the second ECO round (flow of commit
+f259361) is SIGNOFF OPEN with 28 checks passed. Its misses, and those of the
+project's flat timing across both levels on the same netlists, are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - found by
+   * - setup at slow, ``func``, ``capture`` and ``bist``
+     - -0.183 ns on two endpoints, from ``u_xform.pass[0]`` to the transform
+       units' operand registers
+     - top sign-off
+   * - slew at slow
+     - two pins at 2.511 ns against 2.507 ns
+     - top sign-off
+   * - setup and hold through the hierarchy
+     - setup -0.368 ns, hold -0.044 ns on lane 3 outputs, and -1.775 ns in
+       ``capture`` from ``rst_n`` to the lanes' flops
+     - flat timing
+   * - skew through the hierarchy
+     - 1.082 ns against 0.6 ns
+     - flat timing
+
+DRC at the top was run with the kit's main rules only, because the extra
+rules take over an hour on a die of this size. The combined static drop is
+the sum of two separate runs, and the lane's share is that of one lane
+instance under the workload, taken to hold for the other three. The timing
+views cover the functional mode only. The chip must take timing in the test
+modes from the SDC files with the netlist and parasitics.
