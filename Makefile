@@ -223,9 +223,14 @@ signoff:
 	$(MAKE) -k own-final || status=1; \
 	exit $$status
 
+# The map's chain and memory tables are generated again from the final
+# netlists, and the simulations are checked against those.
+FINAL_MAP := build/final_checks/test_access_tables.rst
 own-final:
-	OUT=build/final_checks/scan tests/scan/run.sh $(FINAL_SIMS)
-	OUT=build/final_checks/mbist tests/mbist/run.sh $(FINAL_SIMS)
+	mkdir -p build/final_checks
+	python3 scripts/test_map.py --run "final netlists of this build" --output $(FINAL_MAP)
+	TEST_MAP_TABLES=$(FINAL_MAP) OUT=build/final_checks/scan tests/scan/run.sh $(FINAL_SIMS)
+	TEST_MAP_TABLES=$(FINAL_MAP) OUT=build/final_checks/mbist tests/mbist/run.sh $(FINAL_SIMS)
 	OUT=build/final_checks/four_state bash tests/four_state/run.sh
 	DESIGN=fte_lane PLACED_DB=build/fte_lane/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	DESIGN=fte_top PLACED_DB=build/fte_top_eco/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

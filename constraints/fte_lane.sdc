@@ -56,10 +56,14 @@ set outside [at_mean_arrival clk]
 # top register slices
 set slice_inputs [get_ports -filter "direction == input" {in_* res_* cfg_* bist_*}]
 set slice_outputs [get_ports -filter "direction == output" {in_* res_* cfg_* bist_*}]
+# The top clocks its slice flops within 0.075 ns of the lanes' mean
+# register arrival, and variation on the two unshared clock branches adds
+# about 0.08 ns at the fast corner, so both directions keep 0.15 ns of
+# hold margin at the boundary.
 set_input_delay {*}$outside -max 1.5 $slice_inputs
-set_input_delay {*}$outside -min 0.0 $slice_inputs
+set_input_delay {*}$outside -min -0.15 $slice_inputs
 set_output_delay {*}$outside -max 1.5 $slice_outputs
-set_output_delay {*}$outside -min 0.0 $slice_outputs
+set_output_delay {*}$outside -min -0.15 $slice_outputs
 
 # scan, 40% of the clock
 set scan_budget [expr {0.4 * $core_period}]

@@ -285,7 +285,8 @@ Bits not listed read as zero and are ignored on write.
 
 ``IDLE`` is 1 when no column is anywhere in the engine: none is being taken
 at the spectrum port, resampled, transformed, searched, fitted or held for
-the result port, and no memory BIST runs.
+the result port, and no memory BIST runs. With ``IDLE`` at 1 and no table
+access, no memory is enabled.
 
 Access rules:
 
@@ -564,7 +565,9 @@ takes the held status only once it has synchronized bit 38.
 ``test_mode`` from ``SCAN_MODE`` switches the reset synchronizers to bypass
 and the ring flops to ``clk``. The tester therefore holds ``rst_n`` and
 ``ring_rst_n`` high during scan, since a pulse on ``rst_n`` clears
-``test_mode``.
+``test_mode``. In capture, ``rst_n`` and ``ring_in_*`` must not change from
+the last shift edge until after the capture edge, because their paths into
+the core are timed against one shift period there, not one core period.
 
 Resets
 ------

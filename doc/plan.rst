@@ -365,12 +365,20 @@ notes require ``trst_n`` at power-up.
      - 8.333 ns
      - memories on their BIST ports, engine idle
 
-In capture, ``ring_clk`` is stopped and the tester holds ``ring_in_*`` from
-the last shift edge until after the capture edge, so those inputs launch
-nothing at speed. The SDC keeps their 40% budget and bounds their paths to
-the ring flops by one ring period (40 ns) in that mode alone. The scan
-simulation drives them with new random values on every shift cycle and
-fails if a capture edge sees them changed.
+In capture, ``ring_clk`` is stopped and the reset synchronizers are
+bypassed, so ``ring_in_*`` and ``rst_n`` run from the tester straight to the
+ring flops and to the reset pin of every flop, the lanes' included. Neither
+is launched by a clock at speed. The tester changes both only on shift edges
+and holds them from the last shift edge until after the capture edge. The SDC
+therefore keeps the 40% budget of ``ring_in_*`` and bounds their paths by one
+ring period (40 ns) in capture, and it bounds ``rst_n`` there by one shift
+period (40 ns) where the other modes use one core period. The path from
+``rst_n`` through the top and on to a lane's flops takes more than the
+8.333 ns of a core period, which flat timing showed at -1.775 ns before this
+bound. In practice ``rst_n`` stays high from the SCAN_MODE load to the end of
+the test, because a low ``rst_n`` also clears ``test_mode``. The scan
+simulation drives new random values on ``ring_in_*`` on every shift cycle,
+and it fails if a capture edge sees ``ring_in_*`` or ``rst_n`` changed.
 
 Test
 ----
@@ -395,8 +403,10 @@ Floorplan
 Utilization is standard-cell plus macro area over the available core area,
 measured at floorplan with scan flops in place and before timing repair. For
 the top, the available area is the core less the lane outlines, so the
-channels count as top area. The lane is sized first, from its first
-synthesis with every flop counted as sg13g2_sdfrbpq_1.
+channels count as top area. The lane is sized first, with every flop
+counted as sg13g2_sdfrbpq_1. The outlines were first drawn from the first
+synthesis of each level and are now derived from the frozen netlists, as
+below.
 
 .. list-table::
    :header-rows: 1
@@ -405,35 +415,40 @@ synthesis with every flop counted as sg13g2_sdfrbpq_1.
      - size
      - derivation
    * - lane cells
-     - 232,640 um2
-     - first synthesis at ``FIT_WIDTH`` 16, with scan flops
+     - 246,405 um2
+     - frozen netlist, with scan flops
    * - lane macros
      - 290,210 um2
      - model table, trig table, two spectrum buffers
    * - lane core
-     - 801.12 x 1,254.96 um
-     - 522,850 um2 at 52% is 1,005,480 um2; the width holds the 784.48 um
-       model table with 8 um each side, and the height is 332 rows of 3.78 um
+     - 801.12 x 1,281.42 um
+     - 536,615 um2 at 52% is 1,031,952 um2; the width holds the 784.48 um
+       model table with 8 um each side, and the height is 339 rows of
+       3.78 um, which gives 52.3%
    * - lane outline
-     - 809.76 x 1,262.52 um
+     - 809.76 x 1,288.98 um
      - 4.32 um and 3.78 um margins
    * - top cells and macros
-     - 533,929 + 266,081 um2
-     - first top synthesis with scan flops, resampler table and two
-       transform memories
+     - 528,284 + 266,081 um2
+     - frozen netlist with scan flops, resampler table and two transform
+       memories
    * - top own area
-     - 1,481,500 um2
+     - 1,471,046 um2
      - at 54%
    * - top core
-     - 3,338.40 x 1,670.76 um
-     - four lane outlines (4,089,353 um2) plus the own area at 2:1
+     - 3,357.12 x 1,682.10 um
+     - four lane outlines (4,175,058 um2) plus the own area at 2:1, the
+       height rounded up to 445 rows, which gives 54.0%
    * - channels
-     - 33.12 um
-     - lanes flush with the south, west and east core edges
+     - 39.36 um
+     - lanes flush with the south, west and east core edges, 82 tracks of
+       0.48 um
    * - spine
-     - 408 um high
+     - 393 um high
      - above the lanes
 
+One more row in the lane (52.0%) would need channels of 42 um at the top,
+past the 40 um that the specification allows, so the lane stays at 52.3%.
 The first top synthesis gave 33,028 cells against the estimate of 15,000, so
 the top core is larger and the spine higher than first planned. Most of the
 difference is the transform, whose three complex multipliers are shared with
@@ -441,7 +456,9 @@ the split, the power and the resampler.
 
 Every SRAM is placed R0 or MX, never rotated, because its signal pins are all
 on one edge and its Metal4 supply stripes must cross the Metal5 straps. Halos
-are 20 um on the pin side of each macro. In the lane the model table lies
+are 20 um on the pin side of each macro and reach 2.4 um past its sides,
+so that no cell's NWell comes within the kit's 1.8 um of PWell of the
+macro's at a corner. In the lane the model table lies
 along the south edge (MX, pins north), spectrum buffer 0 faces the datapath
 band from above at the east edge (R0, pins south), and spectrum buffer 1
 stands above it. The trig table sits in the north-west corner (R0, pins
@@ -450,8 +467,9 @@ as the only way up for Metal2 and Metal4, and global routing overflowed
 across both macros. The lane's pins lie on the east half of its north edge
 on Metal4, from x = 424 um. At the top the resampler table sits at
 the north-west corner over the west half of lane 0, and the two transform
-memories sit on the north edge either side of the centre with about 30 um
-between them for the ``clk`` pin and the trunk. Spectrum ports are on the
+memories sit on the north edge either side of the centre with 31.04 um
+between them for the ``clk`` pin and the trunk, kept free of cells, because
+cells there overflowed global routing at the memories' inner ends. Spectrum ports are on the
 west edge, result ports on the east edge, and the ring, TAP, scan, clock and
 reset pins on the north edge.
 
@@ -489,16 +507,44 @@ Clock tree
 
 The clock enters at the middle of the top's north edge, through the gap
 between the transform memories. Each lane builds its own tree from its north
-pin, and the top builds a trunk along the spine with taps to each lane's
-``clk`` pin, balanced against the lane's insertion delay from its timing
-view, and to the top's flops and SRAMs. The test clock mux branch of the ring
-flops is balanced into the same tree. The budget at the slow corner is 1.8 ns
-from a lane pin to the lane's registers and 2.8 ns from the top port to a lane
-pin, 4.6 ns against the 5.1 ns limit, with skew at most 0.6 ns flat across all
-core registers and SRAM clock pins. Registers at ports must sit within 300 ps
-of the mean arrival. The lane views are written after the lane's tree, one
-corner per session, because a view from the untreed lane showed 4.6 pF at its
-clock pin and shifted every lane input by 4.4 ns.
+pin. The top's tree is drawn by a script from the floorplan rather than left
+to the tree builder, because the builder's tree spread the top's own sinks
+over 0.39 ns and left the lanes' registers out of line with them, which gave
+1.08 ns of skew flat.
+
+* A root buffer at the south end of the gap drives two branches.
+* The lane branch reaches each lane's ``clk`` pin through a tap beside the
+  pin. The taps are joined in pairs at their midpoints and the pairs at
+  theirs, so the four pins see equal wire. This branch is the short one,
+  because a lane's own tree adds about 1.7 ns behind its pin at slow.
+* The spine branch is an H-tree at mid-height of the spine. Its eight leaves
+  are region buffers at the centres of eight regions of equal width, and the
+  top's registers go to the tap of their region. The builder builds the
+  clusters below each tap, below the ring clock mux and on ``tck``, and
+  nothing else.
+* Each SRAM clock gate hangs on its region's leaf through a tap of its own,
+  and the ring clock mux on the spine's root, so its shift and capture
+  branch is balanced with the rest.
+
+The script then lines the groups up. It times the tree with placement
+parasitics, takes each group's mean arrival at its registers and SRAM pins
+(for a lane, the pin arrival plus the mean of the shortest and longest
+insertion delay of its timing view) and pads the early groups with buffers
+ahead of their taps. The branch that is early as a whole is padded first at
+its feed, then single groups until each is within 0.04 ns of the target.
+
+The skew budget of 0.6 ns flat is split as follows. A lane's own registers
+spread over about 0.25 ns at slow and the top's over about 0.15 ns. Lined up
+on the same mean, the two spreads overlap, which leaves about 0.2 ns for the
+mismatch between the groups' means, the padding steps and the difference
+between corners. The top's tree is lined up at slow, and at fast the lane
+and top means stay within 0.01 ns of each other on the placement estimate,
+because both are built mostly of buffers. Insertion is about 2.5 ns at slow
+to the top's registers and through the lanes, against the 5.1 ns limit.
+Registers at ports must sit within 300 ps of the mean arrival. The lane
+views are written after the lane's tree, one corner per session, because a
+view from the untreed lane showed 4.6 pF at its clock pin and shifted every
+lane input by 4.4 ns.
 
 Power grid
 ----------
@@ -563,9 +609,14 @@ these nets. Inside the lane about 6.2 ns remain (8.333 ns less the budget,
 register anywhere below the pin window. The budgets are the same in every mode,
 and at the 40 ns shift clock they are easily met.
 
-The minimum delay is 0 in both directions. Hold across the boundary is closed
-at the top, where the slice flops are timed against the lane's timing view and
-any hold buffers go into the spine.
+The minimum delay is -0.15 ns in both directions, so the lane holds its
+outputs and absorbs its inputs 0.15 ns past the mean arrival. The top's tree
+clocks the slice flops within about 0.075 ns of the lanes' mean register
+arrival, and variation on the two unshared branches of the clock, each
+about 1 ns long at fast, adds about 0.08 ns. Without this margin, flat
+timing read -0.044 ns of hold on a lane's outputs where the top's run on
+the lane's view passed. Hold inside the boundary is then closed by each
+level on its own side.
 
 The other lane ports have no register on the top side. ``scan_in`` and
 ``scan_out`` connect straight to the top's scan ports and take the same budget,
@@ -583,10 +634,20 @@ the lane and 99.5% and 99.2% at the top, with each exclusion's reason in the
 sign-off configuration. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-One change has been made since. The transform's complex multiply formed two
+Two changes have been made since. The transform's complex multiply formed two
 17 x 9 products and their sum in one cycle, which missed setup by 1.005 ns
 at slow in the top's full sign-off run of the flow of commit b21fb03. Each
 unit now registers its four partial products apart and sums them with the
 rounding constant in the next cycle, into the same ``unit_sum``, so the
 results and their timing in cycles are unchanged.
+
+The second change follows the top's full sign-off run of the flow of commit
+f259361, which missed setup by 0.183 ns on the paths from
+``u_xform.pass[0]`` to the units' operand registers. The last-pass flag was
+decoded from ``pass`` and steered both the first rank's swap and the slot
+selection, about 400 loads from one register. The transform now keeps six
+registered copies of the flag, two for the rank swap and one for each
+output slot, loaded when ``pass`` advances, so each copy always equals
+``pass == 3``. The copies are declared ``(* keep *)``, and synthesis keeps
+their flops, which it would otherwise merge into one.
 

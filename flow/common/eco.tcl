@@ -45,7 +45,8 @@ proc limit_violators {} {
 }
 
 # The driver of each pin's net that has a stronger drive of its own
-# function, or the net itself where the driver is a macro
+# function, or the net itself where the driver is a macro or has no
+# stronger drive (a nor4_2 across 500 um of the lane was 5% over)
 proc limit_repairs {pins} {
   set block [ord::get_db_block]
   set drivers [dict create]
@@ -74,6 +75,8 @@ proc limit_repairs {pins} {
       dict set nets [$net getName] $driver
     } elseif {[set stronger [stronger_master [$master getName]]] ne ""} {
       dict set drivers [$inst getName] $stronger
+    } else {
+      dict set nets [$net getName] $driver
     }
   }
   return [list $drivers $nets]
@@ -103,20 +106,20 @@ proc stronger_master {name} {
   return $best
 }
 
-# Drivers and macro nets to mend, read on scaled parasitics before any edit
+# Drivers and nets to mend, read on scaled parasitics before any edit
 # so that the true ones can be read again over the same netlist
 foreach corner $corners {
   exec python3 $::env(FLOW_DIR)/common/scale_spef.py $results/droute_extracted_$corner.spef \
     $results/eco_limits_$corner.spef $eco_limit_scale
 }
 read_level_parasitics eco_limits
-lassign [limit_repairs [limit_violators]] eco_drivers eco_macro_nets
+lassign [limit_repairs [limit_violators]] eco_drivers eco_buffer_nets
 read_level_parasitics droute_extracted
-puts "eco: [dict size $eco_drivers] drivers to size up and [dict size $eco_macro_nets] macro nets to buffer"
+puts "eco: [dict size $eco_drivers] drivers to size up and [dict size $eco_buffer_nets] nets to buffer"
 
 set eco_round 0
 while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] > 0 || [dict size $eco_drivers] > 0
-                                    || [dict size $eco_macro_nets] > 0)} {
+                                    || [dict size $eco_buffer_nets] > 0)} {
   incr eco_round
   puts "eco round $eco_round: $eco_violations violating endpoints"
   set before [placement_snapshot]
@@ -135,14 +138,14 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
     replace_cell $name $master
   }
   set buffer_count 0
-  dict for {name driver} $eco_macro_nets {
+  dict for {name driver} $eco_buffer_nets {
     lassign [$driver getAvgXY] found x y
     insert_buffer -net $name -buffer_cell sg13g2_buf_4 -buffer_name eco_limit_buffer_$buffer_count \
       -net_name eco_limit_net_$buffer_count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr buffer_count
   }
   set eco_drivers {}
-  set eco_macro_nets {}
+  set eco_buffer_nets {}
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
   unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

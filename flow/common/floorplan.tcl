@@ -16,7 +16,10 @@ proc make_kit_tracks {} {
 }
 
 # SRAM signal pins all lie on the macro's south edge in R0, so the halo
-# blockage goes south of an R0 macro and north of an MX one.
+# blockage goes south of an R0 macro and north of an MX one. It reaches
+# 2.4 um past each side, because a tie cell placed at the macro's corner
+# left less than the kit's 1.8 um of PWell between its NWell and the
+# macro's (NW.b1 in the lane's sign-off run).
 proc place_sram {inst x y orient} {
   if {$orient ni {R0 MX}} {
     error "[$inst getName]: only R0 and MX keep the Metal4 supply pins upright"
@@ -32,7 +35,8 @@ proc place_sram {inst x y orient} {
     set low [$box yMax]
     set high [expr {[$box yMax] + $halo}]
   }
-  odb::dbBlockage_create [ord::get_db_block] [$box xMin] $low [$box xMax] $high
+  set corner [microns 2.4]
+  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $corner}] $low [expr {[$box xMax] + $corner}] $high
 }
 
 proc find_macros {master} {

@@ -1,11 +1,12 @@
 # Lane floorplan: SRAM rows around the fit datapath band, pins north-east
 
 # The core is as wide as the model table plus 8 um each side, and as tall
-# as 52% utilization needs with the first FIT_WIDTH 16 netlist: 232,640 um2
-# of cells with scan flops and 290,210 um2 of SRAMs need 1,005,480 um2, so
-# 332 rows of 3.78 um. A 4 um margin makes the outline.
+# as 52% utilization needs with the frozen netlist: 246,405 um2 of cells
+# with scan flops and 290,210 um2 of SRAMs need 1,031,952 um2. 339 rows of
+# 3.78 um give 52.3%, and one more row would push the top's channels past
+# 40 um. A 4 um margin makes the outline.
 set core_width 801.12
-set core_height 1254.96
+set core_height 1281.42
 set margin_x 4.32
 set margin_y 3.78
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -120,5 +120,3 @@ proc report_clock_classes {} {
       [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
   }
 }
-
-report_clock_classes

@@ -2,11 +2,12 @@
 
 # The core is 2:1, as wide as the four lane outlines and three channels.
 # The channel follows from 54% utilization of the top's own area (core
-# less lane outlines): 533,929 um2 of cells with scan flops and 266,081 um2
-# of SRAMs at the first synthesis need 1,481,500 um2, so 33.12 um channels.
+# less lane outlines): 528,284 um2 of cells with scan flops and 266,081 um2
+# of SRAMs in the frozen netlist need 1,471,046 um2, so 39.36 um channels,
+# a whole number of 0.48 um tracks, give 54.0%.
 set lanes [find_macros fte_lane]
 set lane_width [ord::dbu_to_microns [[[lindex $lanes 0] getMaster] getWidth]]
-set channel 33.12
+set channel 39.36
 set core_width [expr {4 * $lane_width + 3 * $channel}]
 set row_height 3.78
 set core_height [expr {ceil($core_width / 2 / $row_height) * $row_height}]
@@ -49,11 +50,20 @@ set resampler [find_macros RM_IHPSG13_1P_512x32_c2_bm_bist]
 place_sram $resampler $core_left [expr {$core_top - 191.34}] R0
 
 # Transform memories on the north edge either side of the centre, pins
-# south onto the butterflies, 30 um apart for the clk pin and its trunk
+# south onto the butterflies, 31 um apart for the clk pin and its trunk
 lassign [find_macros RM_IHPSG13_1P_256x64_c2_bm_bist] transform0 transform1
 set transform_y [expr {$core_top - 118.78}]
-place_sram $transform0 873.60 $transform_y R0
-place_sram $transform1 1688.64 $transform_y R0
+set transform_width [ord::dbu_to_microns [[$transform0 getMaster] getWidth]]
+set site 0.48
+place_sram $transform0 [expr {floor(($centre - 15.28 - $transform_width) / $site) * $site}] $transform_y R0
+place_sram $transform1 [expr {ceil(($centre + 15.28) / $site) * $site}] $transform_y R0
+
+# The gap between them carries the trunk and the routes past the
+# memories' inner ends. Cells placed in it overflowed global routing there
+# by 32, so it is kept free of cells.
+set gap_left [[$transform0 getBBox] xMax]
+set gap_right [[$transform1 getBBox] xMin]
+odb::dbBlockage_create [ord::get_db_block] $gap_left [microns $transform_y] $gap_right [microns $core_top]
 
 cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 20
 
