@@ -1,8 +1,8 @@
 # Floorplan and scan targets held against a placed block and its flow settings
 
-# Utilization may stray 2 points from its target, because the core is sized
-# once from the first synthesis while the cell area still moves with the RTL.
-set utilization_tolerance 2.0
+# Both outlines are derived from the frozen netlists, so utilization must
+# stay within half a point of its target.
+set utilization_tolerance 0.5
 set halo_minimum 20.0
 set chain_spread_limit 5.0
 
@@ -142,7 +142,7 @@ check utilization {
   }
   set utilization [expr {100.0 * $used / ($core_area - $lanes)}]
   set goal [dict get $target utilization]
-  report utilization [format "%.1f%% of %.0f um2 (target %.0f%% within %.0f points)" \
+  report utilization [format "%.1f%% of %.0f um2 (target %.0f%% within %.1f points)" \
     $utilization [expr {$core_area - $lanes}] $goal $utilization_tolerance] \
     [expr {abs($utilization - $goal) <= $utilization_tolerance}]
 }

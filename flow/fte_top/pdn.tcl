@@ -35,6 +35,14 @@ set block [ord::get_db_block]
 set top_layer [[ord::get_db_tech] findLayer TopMetal2]
 set tap_length [ord::microns_to_dbu 10.0]
 set core [$block getCoreArea]
+
+# Tap edges lie on the manufacturing grid. At fifths of a core width that
+# is not a whole number of grid steps, four taps a strap fell off it
+# (topmetal2_pin_Offgrid).
+set grid [[ord::get_db_tech] getManufacturingGrid]
+if {$grid <= 0} {
+  error "pdn: the technology gives no manufacturing grid"
+}
 foreach net_name {VDD VSS} type {POWER GROUND} {
   set net [$block findNet $net_name]
   set straps {}
@@ -53,7 +61,7 @@ foreach net_name {VDD VSS} type {POWER GROUND} {
   foreach strap [list [lindex $straps 0] [lindex $straps end]] {
     lassign $strap low high
     foreach fraction {0.1 0.3 0.5 0.7 0.9} {
-      set x [expr {[$core xMin] + round($fraction * [$core dx])}]
+      set x [expr {([$core xMin] + round($fraction * [$core dx])) / $grid * $grid}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $top_layer $x $low [expr {$x + $tap_length}] $high
       $pin setPlacementStatus FIRM
