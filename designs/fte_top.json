@@ -82,7 +82,10 @@
       "+test=reset_minimum +seed=2",
       "+test=reset_crossing",
       "+test=tap",
-      "+test=errors"
+      "+test=errors",
+      "+test=mbist_fault +fault_memory=1 +sram_fault=g_memory[0]. +sram_fault_bit=40",
+      "+test=mbist_fault +fault_memory=7 +sram_couple=u_lane1.u_model. +sram_couple_bit=3 +sram_aggressor=500 +sram_victim=499",
+      "+test=mbist_fault +fault_memory=4 +sram_fault=u_lane0.u_trig. +sram_fault_bit=21"
     ]
   },
   "spec": "doc/plan.rst",

@@ -54,15 +54,20 @@ with ``+test=NAME``) and lane bench runs ``lane:NAME`` (``tb/fte_lane_tb.sv``).
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
        ``scan_out`` are never registered across the boundary.
      - scan shift and capture simulation through every chain
-       (``tests/scan``), run on the placed netlists; not yet on the final
-       ones
+       (``tests/scan``) on the final netlists of commit cc8e976: every chain
+       shifts, loads, captures and unloads through the top ports
    * - R5
      - The ring flops behind the test clock mux sat 0.85 ns from the root
        against 4.6 ns for core registers, 3.7 ns of skew in shift and capture.
      - medium
-     - The mux branch is balanced into the core tree and skew is measured in
-       every mode. No chain starts or ends on a ring flop.
-     - flat skew and insertion report in shift and capture (not yet run)
+     - The mux hangs on the spine root through a tap of its own, and the
+       top's tree script pads it in line with the registers. Skew is
+       measured in every mode. No chain starts or ends on a ring flop.
+     - flat timing in shift and capture at slow and fast
+       (``tests/flat_timing``), flow of commit cc8e976: the ring flops
+       arrive at 2.823 to 2.886 ns at slow against 2.831 to 3.025 ns for
+       the top's registers, and flat skew is 0.606 ns at slow (limit 0.6,
+       set by the lanes, see the run record) and 0.231 ns at fast
    * - R6
      - A ring reset between the core's second synchronizer edge and its
        capture cleared the held address and data, so the core wrote zero to
@@ -104,9 +109,11 @@ with ``+test=NAME``) and lane bench runs ``lane:NAME`` (``tb/fte_lane_tb.sv``).
      - The centre of the north edge fell on the seam between the two
        transform memories, moving the clock root 800 um off centre.
      - medium
-     - A 30 um gap between the memories at the centre for the ``clk`` pin
-       and trunk.
-     - flat insertion and skew report (not yet run)
+     - A 31 um gap between the memories at the centre for the ``clk`` pin
+       and trunk, kept free of cells.
+     - flat timing, flow of commit cc8e976: insertion 3.041 ns at slow
+       through the hierarchy (limit 5.1 ns), with the clk pin and the trunk
+       in the gap
    * - R12
      - Power averaged over a whole run read about 11% under full load and hid
        part of the 1.6% drop budget.

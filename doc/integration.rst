@@ -4,14 +4,18 @@ Integration notes
 ``fte_top`` is delivered as one hard block for the camera-head chip. It
 holds the spine logic, three SRAMs and four placed copies of the hardened
 ``fte_lane``, and it is built with every layer of the IHP SG13G2 stack up to
-TopMetal2. The chip sees a 3,347.04 x 1,678.32 um rectangle (5.617 mm2)
+TopMetal2. The chip sees a 3,365.76 x 1,689.66 um rectangle (5.687 mm2)
 with signal pins on its north, west and east edges, twenty supply taps on
 TopMetal2, three clocks (core, register ring and TAP) and three resets. The
 ports and their behaviour are specified in the interface specification,
 and the scan chains and TAP instructions in the test access notes.
 
-Figures come from the recorded runs and name their run. The release run's
-figures will replace them, topic by topic.
+Figures come from two builds of the flow of commit cc8e976, and each figure
+names its build. The release build is one ``make signoff`` from a clean
+checkout of that commit and gives the lane's figures. The development build
+is a stage-by-stage build of the same flow, whose lane predates the ECO's
+buffering change, and it gives the top's figures and the flat timing across
+both levels.
 
 Views
 -----
@@ -50,11 +54,62 @@ lanes, so the parent's own driver and wire are timed in the parent.
 Outline and pins
 ----------------
 
-The core sits 4.32 um inside the east and west die edges and 3.78 um inside
-the north and south edges. The lanes stand in a row along the south edge,
-which has no pins. Pins are 0.30 x 1.00 um on Metal4 on the north edge and
-1.00 x 0.30 um on Metal3 on the west and east edges, each touching the die
-edge. Positions are pin centres, with the die's lower left corner at 0, 0.
+Every position and size in these notes is read from the routed top
+database (``build/fte_top_eco/final.odb``), except the supply taps, whose
+positions are those of the later grid fix described under Supply. They are
+set by the top's floorplan and power grid scripts, so every build from these
+scripts has the same geometry. Positions are given with the die's lower
+left corner at 0, 0.
+
+The core is 3,357.12 x 1,682.10 um (5.647 mm2, 445 rows of 3.78 um) and
+sits 4.32 um inside the east and west die edges and 3.78 um inside the
+north and south edges. The four lanes stand in a row along the south edge,
+which has no pins, flush with the core's south, west and east edges. A
+39.36 um channel separates neighbouring lanes (x = 814.08 to 853.44,
+1,663.20 to 1,702.56 and 2,512.32 to 2,551.68), and it carries routes only.
+The lanes reach up to y = 1,292.76, and the spine fills the core above them
+with its three SRAMs along the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - lower left x, y (um)
+     - size (um)
+   * - ``u_lane0``
+     - ``fte_lane``
+     - 4.32, 3.78
+     - 809.76 x 1,288.98
+   * - ``u_lane1``
+     - ``fte_lane``
+     - 853.44, 3.78
+     - 809.76 x 1,288.98
+   * - ``u_lane2``
+     - ``fte_lane``
+     - 1,702.56, 3.78
+     - 809.76 x 1,288.98
+   * - ``u_lane3``
+     - ``fte_lane``
+     - 2,551.68, 3.78
+     - 809.76 x 1,288.98
+   * - resampler table
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 4.32, 1,494.54
+     - 416.64 x 191.34
+   * - transform memory 0
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 882.72, 1,567.10
+     - 784.48 x 118.78
+   * - transform memory 1
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1,698.24, 1,567.10
+     - 784.48 x 118.78
+
+Pins are 0.30 x 1.00 um on Metal4 on the north edge and 1.00 x 0.30 um on
+Metal3 on the west and east edges, each touching the die edge. Positions
+are pin centres. The north pins are centred at y = 1,689.16, the west pins
+at x = 0.50 and the east pins at x = 3,365.26.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +121,7 @@ edge. Positions are pin centres, with the die's lower left corner at 0, 0.
    * - north
      - ``clk``, ``rst_n``
      - Metal4
-     - x = 1,672.80 and 1,677.60
+     - x = 1,682.40 and 1,687.20
    * - north
      - ``ring_clk``, ``ring_in_data[15:0]``, ``ring_in_valid``,
        ``ring_out_data[15:0]``, ``ring_out_valid``, ``ring_rst_n``
@@ -84,7 +139,8 @@ edge. Positions are pin centres, with the die's lower left corner at 0, 0.
    * - north
      - ``scan_en``, ``scan_in[15:10]``, ``scan_out[15:10]``
      - Metal4
-     - x = 2,520.00 to 2,537.28, 1.44 apart
+     - x = 2,520.00 to 2,537.28, 1.44 apart, ``scan_en`` first, then
+       ``scan_in`` and ``scan_out`` of each bit side by side
    * - west
      - ``spec_data[15:0]``, ``spec_last``, ``spec_ready``, ``spec_valid``
      - Metal3
@@ -102,13 +158,15 @@ the west and east of the block at that height.
 Keep-outs and routing
 ---------------------
 
-The block uses every routing layer. Signals run on Metal2 to TopMetal2 at
-the top and on Metal1 to Metal5 inside the lanes, and the supply grids use
-Metal1, Metal5, TopMetal1 and TopMetal2. The abstract therefore obstructs
-Metal1 to TopMetal2 over the whole outline, and the parent routes no wire
-across the block. Because TopMetal2 is the top layer of the kit, no chip
-supply strap can pass over the block either. The parent reaches the signal
-pins from outside the die edge on the pin's own layer.
+The block uses every routing layer. Signals are routed on Metal2 to
+TopMetal2 at the top and on Metal2 to Metal5 inside the lanes, with Metal1
+at the cell pins of both levels, and the supply grids use Metal1, Metal5,
+TopMetal1 and TopMetal2. The abstract therefore obstructs Metal1 to
+TopMetal2 across the whole width of the block, from y = 3.15 um up to the
+north edge, and the parent routes no wire across the block. Because
+TopMetal2 is the top layer of the kit, no chip supply strap can pass over
+the block either. The parent reaches the signal pins from outside the die
+edge on the pin's own layer.
 
 Supply
 ------
@@ -123,30 +181,51 @@ and 18 um (``VDD``) with a full TopVia2 array at every TopMetal1 crossing.
 The supply enters through five taps a rail on the northmost and five on the
 southmost TopMetal2 strap of that rail, twenty in all. Every tap is a
 10 x 4 um TopMetal2 pin shape, and the parent must connect every one of
-them, because the sign-off feeds the grid there and nowhere else.
+them, because the sign-off feeds the grid there and nowhere else. The taps
+lie at the same five x positions on every strap, with their west ends at a
+tenth, three tenths, half, seven tenths and nine tenths of the core width
+from the core's west edge, rounded down to the 5 nm manufacturing grid. On
+the two widened straps they cover the 4 um along the strap's south side.
+
+The positions below are those of the grid fix in the top's power grid script
+(``flow/fte_top/pdn.tcl``, commit 4939824), which has not yet been built.
+The taps' west ends lie at x = 340.030, 1,011.455, 1,682.880, 2,354.300 and
+3,025.725 um. The development build's taps were off the grid by up to 2 nm,
+and the top's sign-off DRC failed them (``topmetal2_pin_Offgrid``, 64
+shapes).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - strap
-     - tap y (um)
-     - tap x, left edge (um)
+     - strap y (um)
+     - strap width (um)
+     - tap centre y (um)
+     - tap centre x (um)
    * - ``VDD``
      - northmost
      - 1,657.78 to 1,661.78
-     - 338.16, 1,005.84, 1,673.52, 2,341.20, 3,008.88
+     - 4
+     - 1,659.78
+     - 345.030, 1,016.455, 1,687.880, 2,359.300, 3,030.725
    * - ``VSS``
      - northmost
      - 1,627.78 to 1,631.78
+     - 4
+     - 1,629.78
      - the same five
    * - ``VSS``
      - southmost
-     - 7.78 to 11.78
+     - 7.78 to 29.78
+     - 22
+     - 9.78
      - the same five
    * - ``VDD``
      - southmost
-     - 37.78 to 41.78
+     - 37.78 to 55.78
+     - 18
+     - 39.78
      - the same five
 
 The taps sit on the straps, away from the die edge, because TopMetal2 runs
@@ -160,8 +239,8 @@ Power and static drop
 
 Power is taken over the window of the top bench's sustained workload in
 which all four lanes iterate while the transform runs, at the typical
-corner and at 120 MHz. The top's figure counts each lane at its own run's
-power.
+corner and at 120 MHz. The top's figure counts each lane at the power that
+the lane's run in the same build reports.
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +249,14 @@ power.
      - value
      - run
    * - full-load window of the ``workload`` test
-     - 1,203.42 us to 1,303.56 us
+     - 1,204.54 us to 1,304.69 us
      - both sign-off runs below
    * - power, whole block, full load
-     - 196.9 mW
-     - top sign-off run after the second ECO round (flow of commit f259361)
+     - 197.0 mW
+     - top sign-off run, development build
    * - power, one lane, full load
-     - 35.3 mW
-     - lane sign-off run (flow of commit 9d9ca88)
+     - 35.6 mW
+     - lane sign-off run, release build
 
 The static drop limit is 2% per rail at 1.25 times full-load power. Drop is
 linear in current, so that is 1.6% at full load, shared as 1.0% for the
@@ -195,55 +274,77 @@ the two runs' reports and scales the sum by 1.25.
      - top's grid
      - lane
      - sum at full load
-     - at 1.25 times full load (limit 2%)
+     - at 1.25 times full load
+     - limit of 2%
    * - ``VDD``
-     - 0.80%
-     - 0.05%
-     - 0.85%
-     - 1.06%
+     - 0.835%
+     - 0.066%
+     - 0.900%
+     - 1.126%
+     - met
    * - ``VSS``
-     - 0.78%
-     - 0.05%
-     - 0.83%
-     - 1.04%
+     - 0.804%
+     - 0.038%
+     - 0.842%
+     - 1.053%
+     - met
 
-The top's shares are from the top sign-off run of the flow of commit
-9d9ca88 and the lane's from the lane sign-off run of the same flow. The
-sums are worked from those two figures by hand, and the release figures will
-come from the script.
+All figures in the table come from ``scripts/ir_combined.py``. It takes the
+top's shares from the top sign-off run of the development build and the
+lane's from the lane sign-off run of the release build.
 
 Clock
 -----
 
-``clk`` enters at the middle of the north edge, in a 30 um gap between the
-two transform memories, and a trunk along the spine feeds the top's
-registers and a tap at each lane's ``clk`` pin. Each lane builds its own tree
-from there. There is no clock output, and ``ring_clk`` and ``tck`` each
-reach only their own small domain.
+``clk`` enters at the middle of the north edge, in the 31.04 um gap between
+the two transform memories (x = 1,667.20 to 1,698.24), and a trunk along
+the spine feeds the top's registers and a tap at each lane's ``clk`` pin.
+Each lane builds its own tree from there. There is no clock output, and
+``ring_clk`` and ``tck`` each reach only their own small domain.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, slow corner
-     - limit
-     - value
+   * - figure
+     - limit at slow
+     - slow
+     - fast
      - run
    * - insertion, ``clk`` port to registers through the hierarchy
      - 5.1 ns
-     - 3.76 ns
-     - flat timing on both final netlists (flow of commit 9d9ca88)
+     - 3.041 ns
+     - 1.267 ns
+     - flat timing, development build
    * - skew over all core registers and SRAM clock pins of both levels
      - 0.6 ns
-     - 1.082 ns, not met
-     - flat timing after the second ECO round (flow of commit f259361)
-   * - skew of the top's own registers, as its sign-off reads it
+     - 0.606 ns, not met by 6 ps
+     - 0.231 ns
+     - flat timing, development build
+   * - spread of the top's own registers
      -
-     - 0.503 ns
-     - top sign-off run (flow of commit 9d9ca88)
-   * - lane: mean arrival from its ``clk`` pin, skew
+     - 0.194 ns
+     -
+     - flat timing, development build
+   * - spread of each lane's own registers
+     -
+     - 0.239 ns
+     -
+     - flat timing, development build
+   * - lane, mean arrival at its registers from its ``clk`` pin
      - 1.8 ns (budget)
-     - 1.666 ns, 0.250 ns
-     - lane sign-off run (flow of commit 9d9ca88)
+     - 1.678 ns
+     -
+     - lane sign-off run, release build
+   * - lane, largest distance of a port register from that mean
+     -
+     - 0.085 ns
+     -
+     - lane sign-off run, release build
+
+The flat timing figures hold in every mode. At slow the lanes' registers
+arrive ahead of the top's own registers, by 0.18 ns in lanes 0 and 1 and by
+0.33 ns in lanes 2 and 3, so the skew over both levels is larger than the
+spread within either level.
 
 The chip's clock tree must treat the block's ``clk`` pin as a sink with the
 insertion given above. The port budgets below count from the registers'
@@ -255,10 +356,10 @@ Port timing
 
 Each budget is the time left outside the block, set as the ``-max`` input or
 output delay from the mean clock arrival at the block's registers. The
-``-min`` delay is 0 on every port. The block is timed with an
-``sg13g2_buf_4`` driving every input and 10 fF on every port. ``clk`` is
-8.333 ns in ``func``, ``capture`` and ``bist`` and 40 ns in ``shift``,
-``ring_clk`` is 40 ns and ``tck`` is 50 ns.
+``-min`` delay is 0 on every port of the table below. The block is timed
+with an ``sg13g2_buf_4`` driving every input and 10 fF on every port.
+``clk`` is 8.333 ns in ``func``, ``capture`` and ``bist`` and 40 ns in
+``shift``, ``ring_clk`` is 40 ns and ``tck`` is 50 ns.
 
 .. list-table::
    :header-rows: 1
@@ -307,11 +408,22 @@ flop on the chip's clock tree must reach the pin within the 65% budget,
 counted from the block's mean register arrival and with the chip's wire
 included.
 
+Inside the block the lane's constraints differ on one point. The lane's
+slice ports (``in_*``, ``res_*``, ``cfg_*`` and ``bist_*``) face the
+registers of the top's slices, and their ``-min`` delay is -0.15 ns in both
+directions, so the lane holds its outputs and absorbs its inputs 0.15 ns
+past its mean register arrival. This hold margin at the boundary is set in
+``constraints/fte_lane.sdc`` and explained in the plan's section on lane port
+budgets. The lane's scan ports keep a ``-min`` delay of 0.
+
 In ``capture`` the ring inputs launch nothing at speed, because
 ``ring_clk`` is stopped and the tester holds ``ring_in_*`` through the
 capture edge. Their paths into the ring flops are therefore bound by one
-ring period (40 ns) in that mode. The resets have no hold check and are
-bound as follows:
+ring period (40 ns) in that mode. In ``capture`` the tester also changes
+``rst_n`` only on shift edges and holds it through every capture cycle, so
+its paths, which run past the bypassed synchronizer to every flop of both
+levels, are bound by one shift period (40 ns) in that mode. The resets have
+no hold check and are bound as follows:
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +431,7 @@ bound as follows:
    * - reset
      - bound
    * - ``rst_n``
-     - one ``clk`` period; in ``capture``, where its synchronizer is
-       bypassed, one shift period (40 ns)
+     - one ``clk`` period, and one shift period (40 ns) in ``capture``
    * - ``ring_rst_n``
      - one ``ring_clk`` period in ``func`` and ``bist``, one ``clk``
        period in ``shift`` and ``capture``
@@ -418,11 +529,11 @@ them.
 Not signed off
 --------------
 
-The lane is signed off (SIGNOFF PASS, flow of commit 9d9ca88), and the top
-is not. The top's sign-off run after the second ECO round (flow of commit
-f259361) is SIGNOFF OPEN with 28 checks passed. Its misses, and those of the
-project's flat timing across both levels on the same netlists, are listed
-below.
+Neither level is signed off, and release 1.0 is not marked. The lane's
+sign-off run in the release build ends SIGNOFF FAIL with 28 checks passed,
+and the top's sign-off run in the development build ends SIGNOFF FAIL with
+25 checks passed. Their misses, and those of the project's flat timing
+across both levels in the development build, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -430,20 +541,31 @@ below.
    * - item
      - figure
      - found by
-   * - setup at slow, ``func``, ``capture`` and ``bist``
-     - -0.183 ns on two endpoints, from ``u_xform.pass[0]`` to the transform
-       units' operand registers
-     - top sign-off
-   * - slew at slow
-     - two pins at 2.511 ns against 2.507 ns
-     - top sign-off
-   * - setup and hold through the hierarchy
-     - setup -0.368 ns, hold -0.044 ns on lane 3 outputs, and -1.775 ns in
-       ``capture`` from ``rst_n`` to the lanes' flops
-     - flat timing
+   * - lane, electrical
+     - two slews at slow, 2.557 ns and 2.554 ns against 2.507 ns
+     - lane sign-off run, release build
+   * - top, setup at slow in ``func``, ``capture`` and ``bist``
+     - -0.249 ns on 11 endpoints in the divider of ``u_peak``
+     - top sign-off run, development build
+   * - top, crossings
+     - the scan chain runs from the first stage of the ring reset
+       synchronizer into a lockup latch
+     - top sign-off run, development build
+   * - top, DRC
+     - 64 supply tap shapes off the manufacturing grid
+       (``topmetal2_pin_Offgrid``), fixed in commit 4939824 and not yet built
+     - top sign-off run, development build
+   * - top, levels
+     - fails because the lane's run fails
+     - top sign-off run, development build
    * - skew through the hierarchy
-     - 1.082 ns against 0.6 ns
-     - flat timing
+     - 0.606 ns at slow against 0.6 ns
+     - flat timing, development build
+   * - setup through the hierarchy
+     - -0.435 ns at slow, in ``u_peak``
+     - flat timing, development build
+
+Every other check of the flat timing is met.
 
 DRC at the top was run with the kit's main rules only, because the extra
 rules take over an hour on a die of this size. The combined static drop is

@@ -476,13 +476,14 @@ reset pins on the north edge.
 Measured outline
 ~~~~~~~~~~~~~~~~
 
-The outlines below are measured from the databases, with the utilization
-behind them. The specification fixes the die area as a goal at RTL freeze:
-at most 1,055,000 um2 for ``fte_lane`` and 5,740,000 um2 for ``fte_top``,
-the outlines that the starting utilization gives on the frozen netlists.
-Both outlines are within it (1,022,338 um2 and 5,617,404 um2). The lane's figures are
-from its routed database in the recorded sign-off run of the current build,
-the top's from its floorplan with the depth-first synthesis.
+The outlines below are measured from the databases of the release build
+(``make signoff`` of commit cc8e976), with the utilization behind them. The
+specification fixes the die area as a goal at RTL freeze: at most
+1,055,000 um2 for ``fte_lane`` and 5,740,000 um2 for ``fte_top``, the outlines
+that the starting utilization gives on the frozen netlists. Both outlines are
+within it (1,043,764 um2 and 5,686,990 um2). Utilization at floorplan is the
+figure of ``scripts/check_floorplan.tcl`` against the target with a tolerance
+of half a point.
 
 .. list-table::
    :header-rows: 1
@@ -492,15 +493,15 @@ the top's from its floorplan with the depth-first synthesis.
      - core
      - utilization
    * - ``fte_lane``
-     - 809.76 x 1,262.52 um (1.022 mm2)
-     - 801.12 x 1,254.96 um (1.005 mm2)
-     - 53.4% at floorplan, 57.0% routed (18,894 cells, 282,843 um2, and
-       290,210 um2 of SRAMs)
+     - 809.76 x 1,288.98 um (1.044 mm2)
+     - 801.12 x 1,281.42 um (1.027 mm2)
+     - 52.3% at floorplan (target 52%), 56.2% routed (19,182 cells,
+       286,525 um2, and 290,210 um2 of SRAMs)
    * - ``fte_top``
-     - 3,347.04 x 1,678.32 um (5.617 mm2)
-     - 3,338.40 x 1,670.76 um (5.578 mm2)
-     - 52.5% of the own area (1,488,312 um2) at floorplan, with 515,903 um2
-       of cells and 266,081 um2 of SRAMs
+     - 3,365.76 x 1,689.66 um (5.687 mm2)
+     - 3,357.12 x 1,682.10 um (5.647 mm2)
+     - 54.0% of the own area (1,471,954 um2) at floorplan (target 54%),
+       with 528,284 um2 of cells and 266,081 um2 of SRAMs
 
 Clock tree
 ----------
@@ -539,8 +540,13 @@ on the same mean, the two spreads overlap, which leaves about 0.2 ns for the
 mismatch between the groups' means, the padding steps and the difference
 between corners. The top's tree is lined up at slow, and at fast the lane
 and top means stay within 0.01 ns of each other on the placement estimate,
-because both are built mostly of buffers. Insertion is about 2.5 ns at slow
-to the top's registers and through the lanes, against the 5.1 ns limit.
+because both are built mostly of buffers. Routed, flat timing reads 3.04 ns
+of insertion at slow against the 5.1 ns limit, and 0.606 ns of skew at slow
+(0.231 ns at fast): the lanes' registers came out 0.18 to 0.33 ns ahead of
+the top's, because the two halves of the lane branch routed differently and
+the lane view's insertion exceeds the lanes' flat arrivals by about 0.1 ns.
+Lining the lanes up again on the routed database, against the flat
+arrivals, is the step that remains.
 Registers at ports must sit within 300 ps of the mean arrival. The lane
 views are written after the lane's tree, one corner per session, because a
 view from the untreed lane showed 4.6 pF at its clock pin and shifted every

@@ -137,3 +137,30 @@ area after the stage, macros aside.
      - 0
      - 0
      - 626,385
+   * - fte_top_route (ECO round after the last one)
+     - fte_top, 9d9ca88, flow f259361
+     - second ECO round, sign-off OPEN (28 passed)
+     - -0.183
+     -
+     - +0.057
+     - 0
+     - 0
+     - 626,674
+   * - closure, release build (lane), one ``make signoff`` from a clean checkout
+     - fte_lane, c589d5d, flow cc8e976
+     - routed, GDS, sign-off FAIL (28 passed, electrical failed)
+     - +0.381
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 286,525
+   * - closure, development build (top on a lane built before the ECO's buffering change)
+     - fte_top, c589d5d, flow cc8e976
+     - routed, GDS, two ECO rounds, sign-off FAIL (crossings failed, slack open)
+     - -0.249
+     - -1.781
+     - met
+     - 0
+     - 0
+     - 649,528

@@ -89,17 +89,6 @@ lef = "build/fte_lane/fte_lane.lef"
 gds = "build/fte_lane/final.gds"
 lib = { slow = "build/fte_lane/fte_lane_slow_1p08V_125C.lib", typical = "build/fte_lane/fte_lane_typ_1p20V_25C.lib", fast = "build/fte_lane/fte_lane_fast_1p32V_m40C.lib" }
 
-# March C- through the TAP with one memory faulty in the SRAM model: a read
-# bit stuck in transform memory 0, and in lane 1's model table a coupling
-# fault that only the descending elements find
-[[extra_bench]]
-top = "fte_top_tb"
-files = ["tb/fte_model_pkg.sv", "tb/fte_top_tb.sv"]
-plusargs = [
-  "+test=mbist_fault +fault_memory=1 +sram_fault=g_memory[0]. +sram_fault_bit=40",
-  "+test=mbist_fault +fault_memory=7 +sram_couple=u_lane1.u_model. +sram_couple_bit=3 +sram_aggressor=500 +sram_victim=499",
-]
-
 # The kit's main DRC rules only: with the extra rules a die of this size
 # takes over an hour. A release run above 10,000 cells leaves them out too.
 [decks]

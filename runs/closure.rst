@@ -1,0 +1,182 @@
+Closure of the hierarchy: clock, boundary, capture reset, outline
+================================================================
+
+This record covers the classes of miss that the top's last recorded run
+(flow of f259361, SIGNOFF OPEN) and the flat timing on its netlists left
+open, what was changed for each, and the figures before and after. The
+figures after come from two builds of the flow of commit cc8e976:
+
+- the release build, one ``make signoff`` from a clean checkout of cc8e976
+  (``runs/release.rst``);
+- a development build of the same flow, run stage by stage, whose lane was
+  built before the ECO's buffering change of cc8e976 and whose top was
+  built on that lane. It finished about an hour and a half before the
+  release build, and its top's sign-off and flat timing are quoted where
+  the release build's were not yet in.
+
+Clock skew through the hierarchy
+--------------------------------
+
+The top's tree was the builder's stock result with a ``buf_16`` tap at each
+lane pin. Flat timing on the final netlists read 1.082 ns of skew against
+0.6 ns, with the top's own sinks spread over 0.39 ns and each lane's over
+0.27 ns, out of line with each other.
+
+The top's tree is now drawn by ``flow/fte_top/clock.tcl`` from the
+floorplan (plan, Clock tree). It finds the sinks by query, builds a lane
+branch to equal-wire taps at the four lane pins and an H-tree over eight
+spine regions, lets the builder build only the clusters below the region
+taps, below the ring clock mux and on ``tck``, and then pads early groups
+with buffers ahead of their taps until each group's mean arrival is within
+0.07 ns of the target. A lane counts as its pin arrival plus the mean of
+the shortest and longest insertion in its timing view.
+
+Two tries failed on the way. With a tolerance of 0.04 ns the padding
+overshot by one buffer (0.12 to 0.16 ns) on four regions, whose spread grew
+from 0.04 to 0.13 ns, and a divider path between neighbouring regions lost
+0.16 ns, so the tolerance is now 0.07 ns. A trial that put each unit of up
+to 600 registers whole into the region of its centre, so that the divider
+in ``u_peak`` would share its clock down to the builder's leaves, left the
+regions uneven (1.69 to 2.62 ns before padding), took 79 padding buffers and
+spread the top's registers over 0.30 ns, so it was dropped.
+
+On placement parasitics the tree script reads (development build)::
+
+    clock    class       count    early     late     mean   spread
+    clk      clk          4006    2.127    2.576    2.331    0.170
+    clk      lane_regs       8    2.170    2.522    2.346    0.269
+    clk      ring          249    2.177    2.496    2.336    0.019
+    clk      sram            6    2.239    2.527    2.384    0.018
+
+Late clk arrival by sink group in flat timing at slow, in ns. The groups
+were not reported apart before; the flat figures were skew 1.082 ns, top
+0.388 ns and each lane 0.273 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (development build, every mode)
+     - slow
+     - fast
+   * - top registers
+     - 2.831 to 3.025
+     - 1.181 to 1.256
+   * - top SRAMs
+     - 2.932 to 3.041
+     - 1.209 to 1.267
+   * - ring flops (shift and capture)
+     - 2.823 to 2.886
+     - 1.183 to 1.204
+   * - ``u_lane0``, ``u_lane1``
+     - 2.602 to 2.841
+     - 1.127 to 1.242
+   * - ``u_lane2``, ``u_lane3``
+     - 2.435 to 2.686
+     - 1.036 to 1.159
+   * - flat skew, insertion
+     - 0.606, 3.041
+     - 0.231, 1.267
+
+Skew fell from 1.082 to 0.606 ns, still 6 ps over the 0.6 ns limit at slow
+and well within it at fast. Routed, the lanes' registers came out early:
+lanes 0 and 1 by about 0.18 ns against the top's registers and lanes 2 and
+3 by another 0.155 ns. Two causes were found. The two halves of the lane
+branch, equal in wire length on placement, took routes of different delay.
+And the lane view's insertion (1.503 to 1.770 ns at slow) exceeds the late
+arrivals at the lane's registers in flat timing, taken from its pin, by
+about 0.1 ns, so lining up on the view leaves the lanes early. A trial ECO
+step that pads the lane taps on the extracted parasitics, timed on the view,
+found lanes 0 and 1 in line and padded only lanes 2 and 3. It was not
+carried on. The fix is to line the lanes up on the routed database
+against the flat arrivals, which stands open.
+
+Boundary timing
+---------------
+
+Flat timing had read setup -0.368 ns and hold -0.044 ns on lane 3's
+outputs into the top's slice flops, where each level's own run passed. With
+the lanes' registers lined up on the top's (within the figures above) and
+the lane's minimum port delays at -0.15 ns (plan, Lane port budgets), flat
+timing reads hold +0.186 ns at slow and +0.035 ns at fast in every mode. The
+worst hold path is on the boundary (``u_lane2/u_ctrl.res_data[17]`` into
+``slice_res_data[145]``, +0.035 ns), and the worst setup paths are inside the
+top, in ``u_peak``.
+
+Capture from rst_n
+------------------
+
+Flat timing read -1.775 ns in capture from ``rst_n`` to the lanes' flops.
+The constraint now states what the tester does: ``rst_n`` changes only on
+shift edges and stands still through every capture cycle, so in capture its
+paths are bound by one shift period (40 ns). The scan testbench asserts that
+``rst_n`` does not change between the last shift edge and a capture edge,
+and the fault ``rst_n_in_capture`` in ``tests/scan/faults.sh`` shows the
+assertion failing (``FAULT rst_n changed between the last shift edge and a
+capture edge``). Sign-off lists ``rst_n`` as a static crossing in capture.
+Flat timing in capture now reads the same setup as in func, and nothing from
+``rst_n``.
+
+Top setup and slews
+-------------------
+
+The top's last run missed setup by 0.183 ns from ``u_xform.pass[0]``, a
+decode of the pass counter that steered about 400 loads in the transform's
+datapath. The transform now keeps six registered copies of the flag (plan,
+RTL freeze), and synthesis keeps their flops, which ``opt_merge`` had
+folded into one. Bench, coverage and mutants pass again at the top.
+
+At global route the worst paths then ran from the copies into transform
+memory 0's data inputs, behind small gates driving wires across the spine
+(``sg13g2_xnor2_1`` into 0.156 pF, 2.0 ns of slew and 1.5 ns of delay). The
+top's global-route repair now holds data slews to 1.0 ns, which took those
+paths from -0.60 to -0.32 ns at global route. The ECO also buffers a net
+over its limit whose driver has no stronger drive.
+
+What is left is the divider in ``u_peak``, from ``numerator`` through the
+negate and compare into ``delta`` and ``remainder``: -0.533 ns at global
+route and -0.249 ns at sign-off (development build, 11 endpoints), with the
+launch and capture registers in neighbouring spine regions that share only
+the trunk. The two slews that stood open at the top pass.
+
+Outline and utilization
+-----------------------
+
+Both outlines are now derived from the frozen netlists (plan, Floorplan):
+the lane core is 339 rows tall (52.3% against 52%) and the top's channels
+are 39.36 um (54.0% of the own area against 54%). One more lane row would
+need 42 um channels. Both dies are within the specification's goals
+(1,043,764 and 5,686,990 um2).
+
+On the new outline two things broke and were mended:
+
+- The lane failed DRC on one marker, ``NW.b1`` (PWell width between NWell
+  regions, 1.8 um) at (420.84, 1165.41). A tie cell of the trig table
+  (``sg13g2_tiehi``) stood in the row below the macro at its south-east
+  corner. The SRAM halo blockage now reaches 2.4 um past each side, and DRC
+  passes.
+- The top's global route ended with 32 overflow, all in the 31 um gap
+  between the transform memories and at their inner ends (``GRT-0116``,
+  capacity 1 to 3 against usage 2 to 4 a gcell). The gap is now kept free
+  of cells, and the route finishes with no overflow.
+
+New misses
+----------
+
+- The lane's sign-off finds two slews 2% over (``_29039_/A`` 2.557 ns and
+  ``_29037_/Y`` 2.554 ns against 2.507 ns). The net joins an
+  ``sg13g2_a22oi_1`` to a gate 707 um away. The flow's extraction before the
+  ECO did not flag it, and the ECO's own edits left it over the limit. The
+  top mends the same kind of miss in its second ECO round on a fresh
+  extraction, which the lane does not have.
+- In the development build, ``crossings`` failed at the top: the scan
+  chain runs from the ring reset synchronizer's first stage into a lockup
+  latch (``scan_lockup_16``), so that stage feeds more than its second
+  stage. Chains are stitched in placement order, and the new placement put
+  a clock-branch change right after that flop.
+
+Not run
+-------
+
+- The lane alignment on the routed database (above).
+- ``signoff run --release`` on the top could not be run on the release
+  build within the session; see ``runs/release.rst``.

@@ -9,43 +9,62 @@ It is built for IHP SG13G2 at 120 MHz as four hardened `fte_lane` partitions
 under `fte_top`, with 19 SRAMs, scan, March C- memory BIST and an IEEE 1149.1
 TAP.
 
-![fte_lane routed](runs/fte_lane_final.png)
+![fte_top with its four lanes, routed](runs/fte_top_final.png)
 
-The design is **not signed off**. Both levels are routed, streamed to GDS
-and signed off in full on the flow of commit 9d9ca88, and both runs are
-recorded in runs/signoff.csv. The lane is **SIGNOFF PASS** with 28 checks
-passed (runs/fte_lane_route.rst). The top is **SIGNOFF OPEN** with 28 checks
-passed after a second ECO round (flow of f259361). Setup misses by
-0.183 ns at slow on two endpoints, hold is met, and two slews are 0.2% over
-their limit (runs/fte_top_route.rst,
-signoff/pending). The RTL is frozen as of commit 07eaeac, with one change
-since (plan, RTL freeze).
+The design is **not signed off**: it is signed off only when both levels
+give SIGNOFF PASS and every own check passes. Both levels were rebuilt by one
+`make signoff` from a clean checkout of commit cc8e976 (runs/release.rst).
+
+- The lane is **SIGNOFF FAIL** on one check: 28 checks pass, and two pins
+  are 2% over their slew limit after the ECO (signoff/pending).
+- The top, in a development build of the same flow, is **SIGNOFF FAIL**:
+  setup misses by 0.249 ns at slow in `u_peak`'s divider (open), the scan
+  chain leaves the ring reset synchronizer's first stage into a lockup
+  latch, which `crossings` fails, and 64 supply tap shapes are off the 5 nm
+  grid, which DRC fails. The taps are snapped to the grid from commit
+  4939824 on, which no build has run yet.
+- Flat timing across both levels passes at fast in every mode, with hold
+  met everywhere. At slow, skew is 0.606 ns against 0.6 ns, down from
+  1.082 ns, and the top's setup miss shows there too (runs/closure.rst).
+
+The RTL is frozen as of commit 07eaeac, with two changes since (plan, RTL
+freeze). Release 1.0 is not marked, because no build is signed off.
 
 ## Targets and results
 
-| target | limit | measured | source |
+The run of each figure is named in the last column: "release" is the
+`make signoff` of commit cc8e976 from a clean checkout, "development" a
+stage-by-stage build of the same flow whose lane predates the ECO's
+buffering change.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, commit 255ee81 |
-| lane, routed, full sign-off | SIGNOFF PASS | PASS: 28 passed | runs/fte_lane_route.rst, runs/signoff.csv |
-| lane setup and hold, every mode, three corners | 0 | setup +0.706 ns at slow, hold +0.048 ns | lane sign-off run, flow of 9d9ca88 |
-| lane DRC, LVS, routing, antennas, IR drop, power | clean, clean, 0, none, 0.6% | 0 markers, clean, 0 violations, none, 0.05%, 35.3 mW | lane sign-off run, flow of 9d9ca88 |
-| top, routed, full sign-off | SIGNOFF PASS | OPEN: 28 passed (DRC main rules, LVS, routing, antenna, IR drop, levels among them); slack, electrical open | runs/fte_top_route.rst, runs/signoff.csv |
-| top setup and hold, sign-off | 0 | setup -0.168 ns at slow (func, capture, bist; 5 endpoints), hold -0.035 ns at fast (2 endpoints) | top sign-off run, flow of 9d9ca88 |
-| top static IR drop, power | 1.0% of the top's share | VSS 0.78%, VDD 0.80%, 196.9 mW | top sign-off run, flow of 9d9ca88 |
-| core skew, insertion through the hierarchy | 0.6 ns, 5.1 ns | 1.086 ns, 3.76 ns at slow (both final netlists and extracted parasitics, flat timing script, flow of 9d9ca88); flat setup -0.349 ns, hold -0.079 ns, capture -1.773 ns from rst_n | runs/fte_top_route.rst |
-| lane clock | insertion at most 1.8 ns | mean arrival 1.666 ns at slow, skew 0.250 ns, clock slew 59 ps at typical | lane sign-off run, flow of 9d9ca88 |
-| starting utilization | lane 52%, top own area 54% | lane 53.4% (57.0% routed), top 53.4% at floorplan | scripts/check_floorplan.tcl |
-| channels between lanes | at most 40 um | 33.12 um | scripts/check_floorplan.tcl |
-| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,063/1,062/1,062/1,062 with 16 lockup latches; shift, capture and unload pass on both final netlists | tests/scan, runs/fte_top_route.rst |
-| March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass on both final netlists, MBIST_STATUS 0xD555555555 | tests/mbist |
-| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 28,351 | synthesis reports |
-| coverage, lines and branches | 90% | lane 100% / 100% (97.7% / 96.1% from the top bench alone); top 99.5% / 99.2% | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17; top 27 / 14 | sign-off mutants check |
+| throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, release |
+| lane, full sign-off | SIGNOFF PASS | FAIL: 28 passed, electrical failed (2 slews at 2.557 and 2.554 ns against 2.507 ns) | release, runs/signoff.csv |
+| lane setup and hold, every mode, three corners | 0 | setup +0.381 ns at slow, hold +0.041 ns | release |
+| lane DRC, LVS, routing, antennas, power | clean, clean, 0, none | clean, clean, 0, none, 35.6 mW | release |
+| top, full sign-off | SIGNOFF PASS | FAIL: 25 passed; slack open (setup -0.249 ns at slow, 11 endpoints), crossings (ring reset synchronizer into a lockup latch), DRC (64 tap shapes off grid), levels (the lane's run) | development |
+| top DRC, LVS, routing, antennas, power | clean, clean, 0, none | DRC as above, LVS clean, 0, none, 197.0 mW | development |
+| top electrical | within limits | pass (the two slews that stood open are gone) | development |
+| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.126%, VSS 1.053% (`scripts/ir_combined.py`; top 0.835% and 0.804% at 197.0 mW, lane 0.066% and 0.038% at 35.6 mW) | development (top), release (lane) |
+| core skew through the hierarchy | 0.6 ns | 0.606 ns at slow, 0.231 ns at fast, every mode (was 1.082 ns) | development, flat timing |
+| insertion through the hierarchy | 5.1 ns | 3.041 ns at slow | development, flat timing |
+| flat setup and hold, every mode | 0 | setup -0.435 ns at slow (top's `u_peak`), +1.79 ns at fast; hold +0.035 ns | development, flat timing |
+| capture from `rst_n` | 0 | bound by one shift period, met (was -1.775 ns) | development, flat timing |
+| lane clock | insertion at most 1.8 ns | mean arrival 1.678 ns at slow, port registers within 0.085 ns of it | release |
+| starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top 54.0% | release, `scripts/check_floorplan.tcl` |
+| die area | lane at most 1,055,000 um2, top at most 5,740,000 um2 | 1,043,764 um2, 5,686,990 um2 | release |
+| channels between lanes | at most 40 um | 39.36 um | release |
+| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top four chains with 16 lockup latches (10,435 flops in all); every chain shifts, loads, captures and unloads through the top ports, and the simulation agrees with the test access map | development, own checks |
+| March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass, MBIST_STATUS 0xD555555555 | development, own checks |
+| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,662, top 28,291 | release, synthesis reports |
+| coverage, lines and branches | 90% | lane 100% / 100%; top 99.5% / 99.2% | release |
+| mutants | 26 of 30, 14 of 20 in control | lane 28 / 18; top 29 / 18 | release (lane), CI (top) |
 
 The estimate of 15,000 cells at the top is missed by a factor of two. Most of
 it is the transform, which needs six real 17 x 17 multiplies a cycle to hold
-the port closed for only about 560 cycles a column (see the run record). The
-die and core outlines of both levels are in the plan (Measured outline).
+the port closed for only about 560 cycles a column. The die and core
+outlines of both levels are in the plan (Measured outline).
 
 ## Layout of the repository
 
@@ -87,42 +106,60 @@ levels is `tests/flat_timing`.
 
     make ci
 
-This is what `.ci/run` calls. It runs `signoff run --only lock,design,bench`
-and then the mutants check at both levels, takes the lane through global
-placement and holds it to the floorplan and scan targets
+This is what `.ci/run` calls, after it installs make, g++, perl and NumPy
+where they are missing. It runs `signoff run --only
+lock,design,bench,coverage` and the mutants check at both levels, takes the
+lane through global placement and holds it to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`) and to its constraints (`signoff run
---early`), runs the early sign-off on the top's synthesized netlist, and runs
-the model check and the four-state reset check. It ends with a line of the
-form `N passed, N failed`; the last run (commit 466ede4) gave 24 passed,
-0 failed in about 25 minutes beside other runs.
+--early`), runs the early sign-off on the top's synthesized netlist, the
+model check, a fresh run of the test case generators against the committed
+cases, and the four-state reset check. It ends with a line of the form
+`N passed, N failed`; the last run (commit cc8e976) gave 27 passed, 0 failed
+in about 24 minutes beside other runs.
+
+## Hand-off views
+
+`make views` writes the views for chip integration into `build/views` from
+the final databases of both levels (`make lane-handoff` and `make
+top-handoff` do one level). It never starts the flow, so both levels must be
+built first, and it fails when a source is missing, a view is empty or does
+not start as its format does, or a writer's log holds an error. Logs are in
+`build/views/logs`. Chip integration is described in `doc/integration.rst`,
+and the TAP, chains and memory BIST in `doc/test_access.rst`.
+
+| view | files in `build/views` | written from |
+|---|---|---|
+| GDS | `fte_top.gds` (four lanes merged), `fte_lane.gds` | `build/fte_top_eco/final.gds`, `build/fte_lane/final.gds` |
+| netlist | `fte_top.v`, `fte_lane.v` | each level's final database |
+| LEF abstract | `fte_top.lef`, `fte_lane.lef` | each level's final database; the top's supply pins are its 10 TopMetal2 taps a rail |
+| Liberty, slow, typical, fast | `fte_top_CORNER.lib`, `fte_lane_CORNER.lib` | the final database and that corner's SPEF, one session a corner, ideal drivers; the top on the lane views beside it |
+| SPEF, three corners | `fte_top_CORNER.spef`, `fte_lane_CORNER.spef` | each level's `final_extracted_CORNER.spef` |
+| SDC, func, shift, capture, bist | `fte_top_MODE.sdc`, `fte_lane_MODE.sdc` | `constraints/*.sdc` resolved on the final database with the slow and fast SPEF |
+
+`scripts/ir_combined.py` adds the top's and the lane's static drop per rail
+from their sign-off runs (same full-load window), scales the sum by 1.25 and
+holds it to 2%.
 
 ## Open items
 
 Every sign-off item that is not met stands in `signoff/pending` with its
-figure. Beyond those:
+figure, its cause and the attempts made. Beyond those:
 
-- The top's last misses (five setup endpoints behind `u_xform.pass[0]`,
-  two SRAM data inputs at hold, four pins near their slew and capacitance
-  limits) are for a second ECO round on the routed database.
-- Flat timing fails the 0.6 ns skew limit (1.086 ns), reads hold -0.079 ns
-  at fast where the top's run on the lane's view reads -0.035 ns, and finds
-  -1.773 ns in capture from `rst_n` to the lanes' flops. With the reset
-  synchronizers bypassed in capture, the top's and the lane's shares of one
-  period together exceed it, which neither level's own run sees.
-- The sign-off reads each lane's current at mid-height of its TopMetal1
-  straps. Wider lane straps (6 um) brought the drop at the lanes to 0.68% in a
-  static model of the earlier top grid, without the wide south straps that
-  now give 0.78%, so they would add margin at the lane's next rebuild.
-- `flow/fte_lane/setup.tcl` still labels its adder settings as a trial. The
-  comment changes with the lane's next rebuild, because a changed input
-  reruns every stage after synthesis.
-- `make signoff` has not been run end to end from a clean checkout; its steps
-  were run one by one.
-- `scripts/check_floorplan.tcl` counts only `sg13g2_sdfrbpq_*` as scan flops
-  and traces chains through buffers and delay cells alone.
-- `flow/common/routed.tcl` still holds an unused single-session version of
-  `read_level_parasitics`, kept so that the stages already built need no
-  rerun; `flow/common/extraction.tcl` replaces it.
-- Surviving mutants that only a faulty memory could expose (BIST fail
-  detection, idle SRAM reads) are listed in the mutants reports; the bars
-  are met at both levels.
+- Flat skew is 6 ps over its limit at slow. The lanes' registers came out
+  of line with the top's after routing, and lining them up again on the
+  routed database, against the flat arrivals, is the next step
+  (runs/closure.rst). A trial that padded the lane taps by the lane view
+  found lanes 0 and 1 in line, which flat timing does not, and was dropped.
+- The lane's two slews and the top's last setup paths are for an ECO round
+  on a fresh extraction, which the lane does not have yet.
+- The top's supply taps sit on the outermost TopMetal2 straps of each rail,
+  behind the other rail's strap, and TopMetal2 is the top layer, so a parent
+  cannot reach every tap on that layer (doc/integration.rst).
+- IR drop was added from the top's development run and the lane's release
+  run, which share the bench and its full-load window.
+- The remaining mutant survivors are read-register reloads of data that the
+  macro still holds, an internal tag counter bit and a reset that every fit
+  start repeats, none of which shows at the ports.
+- The lane's TopMetal1 straps were left at 3 um: the drop at 1.25 times full
+  load is 1.13% on VDD against 2%, so the margin is not needed.
+- `signoff run --release` ran on the lane only (runs/release.rst).
