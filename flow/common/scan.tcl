@@ -154,6 +154,25 @@ proc fix_chain_ends {chain} {
   return $chain
 }
 
+# A synchronizer flop that a lockup latch would follow trades places with
+# the flop before it when that one shares its clock. The latch would add a
+# load to a first stage's output, which the crossing check fails.
+proc fix_synchronizer_neighbours {chain} {
+  for {set i 1} {$i < [llength $chain] - 1} {incr i} {
+    set flop [lindex $chain $i]
+    set before [lindex $chain [expr {$i - 1}]]
+    if {![regexp {sync\.stage} [plain_name $flop]] || [regexp {sync\.stage} [plain_name $before]]} {
+      continue
+    }
+    if {[clock_net $flop] ne [clock_net [lindex $chain [expr {$i + 1}]]]
+        && [clock_net $flop] eq [clock_net $before]} {
+      lset chain [expr {$i - 1}] $flop
+      lset chain $i $before
+    }
+  }
+  return $chain
+}
+
 proc place_beside {inst neighbour} {
   set box [$neighbour getBBox]
   $inst setLocation [$box xMin] [$box yMin]
@@ -190,7 +209,7 @@ proc stitch_scan_chains {} {
   set report [open $::results/scan_chains.txt w]
 
   for {set chain 0} {$chain < $::chain_count} {incr chain} {
-    set elements [fix_chain_ends [chain_elements $order $chain]]
+    set elements [fix_synchronizer_neighbours [fix_chain_ends [chain_elements $order $chain]]]
     set lockups_before $::lockup_count
 
     set previous ""
