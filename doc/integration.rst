@@ -10,12 +10,8 @@ TopMetal2, three clocks (core, register ring and TAP) and three resets. The
 ports and their behaviour are specified in the interface specification,
 and the scan chains and TAP instructions in the test access notes.
 
-Figures come from two builds of the flow of commit cc8e976, and each figure
-names its build. The release build is one ``make signoff`` from a clean
-checkout of that commit and gives the lane's figures. The development build
-is a stage-by-stage build of the same flow, whose lane predates the ECO's
-buffering change, and it gives the top's figures and the flat timing across
-both levels.
+Figures come from the release build, one ``make signoff`` from a clean
+checkout of commit cc8e976, unless a figure names another run.
 
 Views
 -----
@@ -190,7 +186,7 @@ the two widened straps they cover the 4 um along the strap's south side.
 The positions below are those of the grid fix in the top's power grid script
 (``flow/fte_top/pdn.tcl``, commit 4939824), which has not yet been built.
 The taps' west ends lie at x = 340.030, 1,011.455, 1,682.880, 2,354.300 and
-3,025.725 um. The development build's taps were off the grid by up to 2 nm,
+3,025.725 um. The release build's taps were off the grid by up to 2 nm,
 and the top's sign-off DRC failed them (``topmetal2_pin_Offgrid``, 64
 shapes).
 
@@ -252,8 +248,8 @@ the lane's run in the same build reports.
      - 1,204.54 us to 1,304.69 us
      - both sign-off runs below
    * - power, whole block, full load
-     - 197.0 mW
-     - top sign-off run, development build
+     - 196.9 mW
+     - top sign-off run, release build
    * - power, one lane, full load
      - 35.6 mW
      - lane sign-off run, release build
@@ -290,8 +286,7 @@ the two runs' reports and scales the sum by 1.25.
      - met
 
 All figures in the table come from ``scripts/ir_combined.py``. It takes the
-top's shares from the top sign-off run of the development build and the
-lane's from the lane sign-off run of the release build.
+top's and the lane's shares from their sign-off runs in the release build.
 
 Clock
 -----
@@ -312,24 +307,24 @@ Each lane builds its own tree from there. There is no clock output, and
      - run
    * - insertion, ``clk`` port to registers through the hierarchy
      - 5.1 ns
-     - 3.041 ns
-     - 1.267 ns
-     - flat timing, development build
+     - 3.036 ns
+     - 1.253 ns
+     - flat timing, release build
    * - skew over all core registers and SRAM clock pins of both levels
      - 0.6 ns
-     - 0.606 ns, not met by 6 ps
-     - 0.231 ns
-     - flat timing, development build
+     - 0.429 ns
+     - 0.123 ns
+     - flat timing, release build
    * - spread of the top's own registers
      -
-     - 0.194 ns
+     - 0.252 ns
      -
-     - flat timing, development build
+     - flat timing, release build
    * - spread of each lane's own registers
      -
-     - 0.239 ns
+     - 0.240 ns
      -
-     - flat timing, development build
+     - flat timing, release build
    * - lane, mean arrival at its registers from its ``clk`` pin
      - 1.8 ns (budget)
      - 1.678 ns
@@ -342,9 +337,7 @@ Each lane builds its own tree from there. There is no clock output, and
      - lane sign-off run, release build
 
 The flat timing figures hold in every mode. At slow the lanes' registers
-arrive ahead of the top's own registers, by 0.18 ns in lanes 0 and 1 and by
-0.33 ns in lanes 2 and 3, so the skew over both levels is larger than the
-spread within either level.
+arrive at 2.607 to 2.866 ns and the top's at 2.785 to 3.017 ns.
 
 The chip's clock tree must treat the block's ``clk`` pin as a sink with the
 insertion given above. The port budgets below count from the registers'
@@ -529,11 +522,10 @@ them.
 Not signed off
 --------------
 
-Neither level is signed off, and release 1.0 is not marked. The lane's
-sign-off run in the release build ends SIGNOFF FAIL with 28 checks passed,
-and the top's sign-off run in the development build ends SIGNOFF FAIL with
-25 checks passed. Their misses, and those of the project's flat timing
-across both levels in the development build, are listed below.
+Neither level is signed off, and release 1.0 is not marked. In the release
+build the lane's sign-off run ends SIGNOFF FAIL with 28 checks passed and
+the top's with 26. Their misses, and that of the project's flat timing
+across both levels, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -543,27 +535,20 @@ across both levels in the development build, are listed below.
      - found by
    * - lane, electrical
      - two slews at slow, 2.557 ns and 2.554 ns against 2.507 ns
-     - lane sign-off run, release build
+     - lane sign-off run
    * - top, setup at slow in ``func``, ``capture`` and ``bist``
-     - -0.249 ns on 11 endpoints in the divider of ``u_peak``
-     - top sign-off run, development build
-   * - top, crossings
-     - the scan chain runs from the first stage of the ring reset
-       synchronizer into a lockup latch
-     - top sign-off run, development build
+     - -0.291 ns on 8 endpoints in the divider of ``u_peak``
+     - top sign-off run
    * - top, DRC
      - 64 supply tap shapes off the manufacturing grid
        (``topmetal2_pin_Offgrid``), fixed in commit 4939824 and not yet built
-     - top sign-off run, development build
+     - top sign-off run
    * - top, levels
      - fails because the lane's run fails
-     - top sign-off run, development build
-   * - skew through the hierarchy
-     - 0.606 ns at slow against 0.6 ns
-     - flat timing, development build
+     - top sign-off run
    * - setup through the hierarchy
-     - -0.435 ns at slow, in ``u_peak``
-     - flat timing, development build
+     - -0.463 ns at slow, in ``u_peak``
+     - flat timing
 
 Every other check of the flat timing is met.
 

@@ -540,13 +540,14 @@ on the same mean, the two spreads overlap, which leaves about 0.2 ns for the
 mismatch between the groups' means, the padding steps and the difference
 between corners. The top's tree is lined up at slow, and at fast the lane
 and top means stay within 0.01 ns of each other on the placement estimate,
-because both are built mostly of buffers. Routed, flat timing reads 3.04 ns
-of insertion at slow against the 5.1 ns limit, and 0.606 ns of skew at slow
-(0.231 ns at fast): the lanes' registers came out 0.18 to 0.33 ns ahead of
-the top's, because the two halves of the lane branch routed differently and
-the lane view's insertion exceeds the lanes' flat arrivals by about 0.1 ns.
-Lining the lanes up again on the routed database, against the flat
-arrivals, is the step that remains.
+because both are built mostly of buffers. Routed, the release build reads
+3.04 ns of insertion at slow against the 5.1 ns limit and 0.429 ns of skew
+at slow (0.123 ns at fast), with the lanes in line with the top's
+registers. A development build read 0.606 ns, because the two halves of
+its lane branch routed with different delay and the lane view's insertion
+exceeds the lanes' flat arrivals by about 0.1 ns. Lining the lanes up
+again on the routed database, against the flat arrivals, would remove that
+dependence on routing.
 Registers at ports must sit within 300 ps of the mean arrival. The lane
 views are written after the lane's tree, one corner per session, because a
 view from the untreed lane showed 4.6 pF at its clock pin and shifted every

@@ -1,5 +1,5 @@
 Closure of the hierarchy: clock, boundary, capture reset, outline
-================================================================
+=================================================================
 
 This record covers the classes of miss that the top's last recorded run
 (flow of f259361, SIGNOFF OPEN) and the flat timing on its netlists left
@@ -77,18 +77,20 @@ were not reported apart before; the flat figures were skew 1.082 ns, top
      - 0.606, 3.041
      - 0.231, 1.267
 
-Skew fell from 1.082 to 0.606 ns, still 6 ps over the 0.6 ns limit at slow
-and well within it at fast. Routed, the lanes' registers came out early:
-lanes 0 and 1 by about 0.18 ns against the top's registers and lanes 2 and
-3 by another 0.155 ns. Two causes were found. The two halves of the lane
-branch, equal in wire length on placement, took routes of different delay.
-And the lane view's insertion (1.503 to 1.770 ns at slow) exceeds the late
-arrivals at the lane's registers in flat timing, taken from its pin, by
-about 0.1 ns, so lining up on the view leaves the lanes early. A trial ECO
-step that pads the lane taps on the extracted parasitics, timed on the view,
-found lanes 0 and 1 in line and padded only lanes 2 and 3. It was not
-carried on. The fix is to line the lanes up on the routed database
-against the flat arrivals, which stands open.
+In the release build the lanes came out in line with the top's registers
+(lanes 2.607 to 2.866 ns, top registers 2.785 to 3.017 ns at slow in shift),
+and flat skew is **0.429 ns at slow and 0.123 ns at fast** in every mode,
+against 0.6 ns, with insertion 3.036 ns (runs/release.rst). In the
+development build it was 0.606 ns, 6 ps over: its lanes' registers came out
+0.18 ns (lanes 0 and 1) and 0.33 ns (lanes 2 and 3) ahead of the top's,
+because the two halves of its lane branch took routes of different delay,
+and because the lane view's insertion (1.503 to 1.770 ns at slow) exceeds
+the lanes' late arrivals in flat timing by about 0.1 ns, so that lining up
+on the view leaves the lanes early. A trial ECO step that padded the lane
+taps on the extracted parasitics, timed on the view, found lanes 0 and 1 in
+line and was dropped. Lining the lanes up on the routed database against
+the flat arrivals would make the figure independent of how the branch
+routes; that step stands open.
 
 Boundary timing
 ---------------
@@ -97,10 +99,11 @@ Flat timing had read setup -0.368 ns and hold -0.044 ns on lane 3's
 outputs into the top's slice flops, where each level's own run passed. With
 the lanes' registers lined up on the top's (within the figures above) and
 the lane's minimum port delays at -0.15 ns (plan, Lane port budgets), flat
-timing reads hold +0.186 ns at slow and +0.035 ns at fast in every mode. The
-worst hold path is on the boundary (``u_lane2/u_ctrl.res_data[17]`` into
-``slice_res_data[145]``, +0.035 ns), and the worst setup paths are inside the
-top, in ``u_peak``.
+timing reads hold +0.187 ns at slow and +0.029 ns at fast in every mode in
+the release build (+0.186 and +0.035 ns in the development build, whose
+worst hold path was on the boundary, ``u_lane2/u_ctrl.res_data[17]`` into
+``slice_res_data[145]``). The worst setup paths are inside the top, in
+``u_peak``.
 
 Capture from rst_n
 ------------------
@@ -134,7 +137,8 @@ over its limit whose driver has no stronger drive.
 
 What is left is the divider in ``u_peak``, from ``numerator`` through the
 negate and compare into ``delta`` and ``remainder``: -0.533 ns at global
-route and -0.249 ns at sign-off (development build, 11 endpoints), with the
+route, -0.249 ns at sign-off in the development build (11 endpoints) and
+-0.291 ns in the release build (8 endpoints, -0.463 ns in flat timing), with the
 launch and capture registers in neighbouring spine regions that share only
 the trunk. The two slews that stood open at the top pass.
 
@@ -169,14 +173,21 @@ New misses
   top mends the same kind of miss in its second ECO round on a fresh
   extraction, which the lane does not have.
 - In the development build, ``crossings`` failed at the top: the scan
-  chain runs from the ring reset synchronizer's first stage into a lockup
-  latch (``scan_lockup_16``), so that stage feeds more than its second
-  stage. Chains are stitched in placement order, and the new placement put
-  a clock-branch change right after that flop.
+  chain ran from the ring reset synchronizer's first stage into a lockup
+  latch (``scan_lockup_16``), so that stage fed more than its second stage.
+  Chains are stitched in placement order, and that placement put a clock
+  branch change right after the flop. The release build passes. Stitching
+  now trades such a flop with the one before it (commit dc05e95), and a
+  global placement of the top with it has no synchronizer flop followed by
+  a latch; no full build has run it yet.
+- The top's sign-off DRC found 64 supply tap shapes off the 5 nm grid: the
+  taps sit at fifths of the new core width. They are snapped to the grid
+  from commit 4939824 on, not yet built.
 
 Not run
 -------
 
 - The lane alignment on the routed database (above).
-- ``signoff run --release`` on the top could not be run on the release
-  build within the session; see ``runs/release.rst``.
+- ``signoff run --release`` on the top, whose plain run already fails.
+- A full build of the fixes made after cc8e976 (grid taps, scan stitching,
+  design bench).

@@ -1,12 +1,13 @@
 Release build: make signoff from a clean checkout of commit cc8e976
-====================================================================
+===================================================================
 
 The repository was cloned afresh at commit cc8e976 into an empty folder,
 with ``build`` linked to an empty cache folder, and built by one command::
 
     make signoff THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record
 
-It started at 05:07 on 15 cores, beside other runs. The
+It started at 05:07 and took 10,761 s (2 h 59 min) on 15 cores, beside
+other runs. It ended with exit status 2, because flat timing failed. The
 lane's sign-off ran beside the top's build. Both sign-off runs wrote their
 figures to ``runs/signoff.csv`` (``--record``).
 
@@ -62,17 +63,100 @@ then read 90.0% and 70.0% by the design's own bench alone.
 Top
 ---
 
-The top's part of the build had reached its second ECO round when this
-record was written: after the first ECO the flow's extraction read setup
--0.482 ns at slow and hold -0.018 ns at fast. Its sign-off and the own
-checks follow in this record once they finish. The development build of
-the same flow gives the top's figures meanwhile (runs/closure.rst).
+``signoff run signoff/fte_top.toml --record``: **SIGNOFF FAIL**, 26 checks
+pass::
+
+    FAIL  drc          3 of 4 items passed
+        fail rule/topmetal2_pin_Offgrid: 64 of '3.1 topmetal2_pin_Offgrid ...'
+        at (340.03, 7.78) in fte_top, ...
+    FAIL  electrical   37 of 38 items passed
+        fail pending/*: nothing fails under the pending row fte_top:electrical
+    OPEN  slack        81 of 84 items passed
+        fail setup/func/slow_1p08V_125C: -0.29093 ns, u_peak.numerator[0] to
+        u_peak.delta[7]; 8 of 9510 endpoints miss, by 1.705 ns in all
+    FAIL  levels       (the lane's run fails)
+
+Electrical itself passes: the two slews of the last top run are gone, and
+only the stale pending row failed. Crossings passes in this build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release build
+     - last recorded top (flow of f259361)
+   * - setup at slow, endpoints
+     - -0.291 ns, 8
+     - -0.183 ns, 2
+   * - hold
+     - met (+0.209 ns at slow)
+     - +0.057 ns
+   * - power at full load
+     - 196.9 mW
+     - 196.9 mW
+   * - IR drop, VDD and VSS (top's share, limit 1%)
+     - 0.835%, 0.804%
+     - 0.80%, 0.78%
+   * - die, utilization of the own area at floorplan
+     - 5,686,990 um2, 54.0%
+     - 5,617,404 um2, 53.4%
+   * - port registers from the mean clock arrival at slow
+     - 0.066 ns (mean 2.738 ns)
+     -
+
+The tap shapes fell off the 5 nm grid because the taps sit at fifths of a
+core width that is no longer a whole number of grid steps; they are snapped
+from commit 4939824 on. Combined IR drop at 1.25 times full load
+(``scripts/ir_combined.py`` on the two runs): VDD 1.126%, VSS 1.053%,
+against 2%.
 
 Own checks
 ----------
 
-On the development build's final netlists: scan shift, load, capture and
-unload through all 16 chains pass, with the simulation checked against the
-test access map; March C- passes on all 19 memories (MBIST_STATUS
-0xD555555555); the four-state check and the floorplan check (lane 52.3%,
-top 54.0%) pass; flat timing fails (skew 0.606 ns, setup -0.435 ns at slow).
+On the release build's final netlists and databases (``make own-final``):
+
+- Scan: shift, load, capture and unload through all 16 chains pass (top
+  1,064/1,064/1,064/1,063 with 16 lockup latches, lane 515/515/515), and the
+  simulation agrees with the test access map, whose tables were generated
+  from these netlists.
+- March C- passes on all 19 memories (MBIST_STATUS 0xD555555555).
+- The four-state reset check passes.
+- The floorplan check passes at both levels (lane 52.3%, top 54.0%).
+- Flat timing fails on setup alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow, fast (ns)
+     - hold slow, fast (ns)
+     - insertion slow (ns)
+     - skew slow, fast (ns)
+   * - func, bist
+     - -0.463 (12), +1.648
+     - +0.187, +0.029
+     - 3.036
+     - 0.429, 0.123
+   * - shift
+     - +4.031, +4.477
+     - +0.187, +0.029
+     - 3.036
+     - 0.429, 0.123
+   * - capture
+     - -0.463 (12), +1.648
+     - +0.187, +0.029
+     - 3.036
+     - 0.429, 0.123
+
+Late clk arrival by sink group in shift (ns)::
+
+    group           slow            fast
+    top registers   2.785 - 3.017   1.174 - 1.253
+    top SRAMs       2.910 - 3.036   1.203 - 1.252
+    ring flops      2.784 - 2.868   1.171 - 1.193
+    u_lane0         2.607 - 2.847   1.130 - 1.240
+    u_lane1         2.611 - 2.851   1.132 - 1.243
+    u_lane2         2.627 - 2.866   1.143 - 1.253
+    u_lane3         2.616 - 2.856   1.137 - 1.247
+
+``make views`` was not run in this build within the session.

@@ -164,3 +164,12 @@ area after the stage, macros aside.
      - 0
      - 0
      - 649,528
+   * - closure, release build (top), one ``make signoff`` from a clean checkout
+     - fte_top, c589d5d, flow cc8e976
+     - routed, GDS, two ECO rounds, sign-off FAIL (26 passed; DRC, levels failed, slack open)
+     - -0.291
+     - -1.705
+     - +0.209 (slow)
+     - 0
+     - 64 (tap shapes off grid)
+     - 650,112

@@ -13,29 +13,29 @@ TAP.
 
 The design is **not signed off**: it is signed off only when both levels
 give SIGNOFF PASS and every own check passes. Both levels were rebuilt by one
-`make signoff` from a clean checkout of commit cc8e976 (runs/release.rst).
+`make signoff` from a clean checkout of commit cc8e976, which took 2 h 59 min
+(runs/release.rst). Release 1.0 is not marked, because that build is not
+signed off.
 
 - The lane is **SIGNOFF FAIL** on one check: 28 checks pass, and two pins
-  are 2% over their slew limit after the ECO (signoff/pending).
-- The top, in a development build of the same flow, is **SIGNOFF FAIL**:
-  setup misses by 0.249 ns at slow in `u_peak`'s divider (open), the scan
-  chain leaves the ring reset synchronizer's first stage into a lockup
-  latch, which `crossings` fails, and 64 supply tap shapes are off the 5 nm
-  grid, which DRC fails. The taps are snapped to the grid from commit
-  4939824 on, which no build has run yet.
-- Flat timing across both levels passes at fast in every mode, with hold
-  met everywhere. At slow, skew is 0.606 ns against 0.6 ns, down from
-  1.082 ns, and the top's setup miss shows there too (runs/closure.rst).
+  are 2% over their slew limit after the ECO.
+- The top is **SIGNOFF FAIL**: 26 checks pass, setup misses by 0.291 ns at
+  slow in `u_peak`'s divider (open), 64 supply tap shapes are off the 5 nm
+  grid (DRC), and `levels` fails with the lane. The taps are snapped to the
+  grid from commit 4939824 on, which no build has run yet.
+- Flat timing across both levels meets skew (0.429 ns against 0.6 ns, from
+  1.082 ns), insertion, hold in every mode and every fast figure; at slow the
+  top's setup miss shows there too (-0.463 ns).
+- Scan through all 16 chains, March C- on all 19 memories, the four-state
+  check and the floorplan check pass on the final netlists.
 
+Every miss stands in `signoff/pending` with its cause and the attempts made.
 The RTL is frozen as of commit 07eaeac, with two changes since (plan, RTL
-freeze). Release 1.0 is not marked, because no build is signed off.
+freeze).
 
 ## Targets and results
 
-The run of each figure is named in the last column: "release" is the
-`make signoff` of commit cc8e976 from a clean checkout, "development" a
-stage-by-stage build of the same flow whose lane predates the ECO's
-buffering change.
+"Release" is the `make signoff` of commit cc8e976 from a clean checkout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,23 +43,22 @@ buffering change.
 | lane, full sign-off | SIGNOFF PASS | FAIL: 28 passed, electrical failed (2 slews at 2.557 and 2.554 ns against 2.507 ns) | release, runs/signoff.csv |
 | lane setup and hold, every mode, three corners | 0 | setup +0.381 ns at slow, hold +0.041 ns | release |
 | lane DRC, LVS, routing, antennas, power | clean, clean, 0, none | clean, clean, 0, none, 35.6 mW | release |
-| top, full sign-off | SIGNOFF PASS | FAIL: 25 passed; slack open (setup -0.249 ns at slow, 11 endpoints), crossings (ring reset synchronizer into a lockup latch), DRC (64 tap shapes off grid), levels (the lane's run) | development |
-| top DRC, LVS, routing, antennas, power | clean, clean, 0, none | DRC as above, LVS clean, 0, none, 197.0 mW | development |
-| top electrical | within limits | pass (the two slews that stood open are gone) | development |
-| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.126%, VSS 1.053% (`scripts/ir_combined.py`; top 0.835% and 0.804% at 197.0 mW, lane 0.066% and 0.038% at 35.6 mW) | development (top), release (lane) |
-| core skew through the hierarchy | 0.6 ns | 0.606 ns at slow, 0.231 ns at fast, every mode (was 1.082 ns) | development, flat timing |
-| insertion through the hierarchy | 5.1 ns | 3.041 ns at slow | development, flat timing |
-| flat setup and hold, every mode | 0 | setup -0.435 ns at slow (top's `u_peak`), +1.79 ns at fast; hold +0.035 ns | development, flat timing |
-| capture from `rst_n` | 0 | bound by one shift period, met (was -1.775 ns) | development, flat timing |
+| top, full sign-off | SIGNOFF PASS | FAIL: 26 passed; slack open (setup -0.291 ns at slow, 8 endpoints), DRC (64 tap shapes off grid), levels (the lane's run) | release, runs/signoff.csv |
+| top electrical, crossings, LVS, routing, antennas, power | within limits, clean | pass, pass, clean, 0, none, 196.9 mW | release |
+| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.126%, VSS 1.053% (`scripts/ir_combined.py`; top 0.835% and 0.804%, lane 0.066% and 0.038%) | release |
+| core skew through the hierarchy | 0.6 ns | 0.429 ns at slow, 0.123 ns at fast, every mode (was 1.082 ns) | release, flat timing |
+| insertion through the hierarchy | 5.1 ns | 3.036 ns at slow | release, flat timing |
+| flat setup and hold, every mode | 0 | setup -0.463 ns at slow (top's `u_peak`), +1.648 ns at fast; hold +0.029 ns | release, flat timing |
+| capture from `rst_n` | 0 | bound by one shift period, met (was -1.775 ns) | release, flat timing |
 | lane clock | insertion at most 1.8 ns | mean arrival 1.678 ns at slow, port registers within 0.085 ns of it | release |
 | starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top 54.0% | release, `scripts/check_floorplan.tcl` |
 | die area | lane at most 1,055,000 um2, top at most 5,740,000 um2 | 1,043,764 um2, 5,686,990 um2 | release |
 | channels between lanes | at most 40 um | 39.36 um | release |
-| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top four chains with 16 lockup latches (10,435 flops in all); every chain shifts, loads, captures and unloads through the top ports, and the simulation agrees with the test access map | development, own checks |
-| March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass, MBIST_STATUS 0xD555555555 | development, own checks |
+| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,064/1,064/1,064/1,063 with 16 lockup latches; every chain shifts, loads, captures and unloads through the top ports, and the simulation agrees with the test access map | release, own checks |
+| March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass, MBIST_STATUS 0xD555555555 | release, own checks |
 | cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,662, top 28,291 | release, synthesis reports |
 | coverage, lines and branches | 90% | lane 100% / 100%; top 99.5% / 99.2% | release |
-| mutants | 26 of 30, 14 of 20 in control | lane 28 / 18; top 29 / 18 | release (lane), CI (top) |
+| mutants | 85% of 30, 70% of 20 in control | lane 28 / 30 and 18 / 20 (90.0% and 70.0% by the design's own bench alone, which binds at a release); top 29 / 30 and 18 / 20 | CI of commit dc901f6 |
 
 The estimate of 15,000 cells at the top is missed by a factor of two. Most of
 it is the transform, which needs six real 17 x 17 multiplies a cycle to hold
@@ -145,21 +144,25 @@ holds it to 2%.
 Every sign-off item that is not met stands in `signoff/pending` with its
 figure, its cause and the attempts made. Beyond those:
 
-- Flat skew is 6 ps over its limit at slow. The lanes' registers came out
-  of line with the top's after routing, and lining them up again on the
-  routed database, against the flat arrivals, is the next step
-  (runs/closure.rst). A trial that padded the lane taps by the lane view
-  found lanes 0 and 1 in line, which flat timing does not, and was dropped.
+- A development build of the same flow failed `crossings`, because its scan
+  chain ran from the ring reset synchronizer's first stage into a lockup
+  latch, and read 0.606 ns of flat skew, because its lane branch routed
+  unevenly. The release build has neither. Scan stitching keeps a latch off
+  a synchronizer's output from commit dc05e95 on, not yet built in full.
+  Lining the lanes up again on the routed database, against flat arrivals,
+  would guard the skew.
 - The lane's two slews and the top's last setup paths are for an ECO round
   on a fresh extraction, which the lane does not have yet.
 - The top's supply taps sit on the outermost TopMetal2 straps of each rail,
   behind the other rail's strap, and TopMetal2 is the top layer, so a parent
   cannot reach every tap on that layer (doc/integration.rst).
-- IR drop was added from the top's development run and the lane's release
-  run, which share the bench and its full-load window.
 - The remaining mutant survivors are read-register reloads of data that the
   macro still holds, an internal tag counter bit and a reset that every fit
   start repeats, none of which shows at the ports.
 - The lane's TopMetal1 straps were left at 3 um: the drop at 1.25 times full
   load is 1.13% on VDD against 2%, so the margin is not needed.
-- `signoff run --release` ran on the lane only (runs/release.rst).
+- `signoff run --release` ran on the lane (SIGNOFF FAIL on the slews and on
+  the mutants of the design's own bench, since mended), not on the top,
+  whose plain run already fails.
+- `make views` has been tried on development databases only, not on the
+  release build.
