@@ -159,4 +159,7 @@ Late clk arrival by sink group in shift (ns)::
     u_lane2         2.627 - 2.866   1.143 - 1.253
     u_lane3         2.616 - 2.856   1.137 - 1.247
 
-``make views`` was not run in this build within the session.
+``make views`` ran afterwards in the same checkout and wrote all 26 views
+(GDS, netlists, LEF, Liberty at three corners, SPEF at three corners and an
+SDC for each mode, at both levels), with every view's check passing and a
+second run redoing nothing.

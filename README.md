@@ -164,5 +164,5 @@ figure, its cause and the attempts made. Beyond those:
 - `signoff run --release` ran on the lane (SIGNOFF FAIL on the slews and on
   the mutants of the design's own bench, since mended), not on the top,
   whose plain run already fails.
-- `make views` has been tried on development databases only, not on the
-  release build.
+- `make views` ran on the release build after its `make signoff` and wrote
+  all 26 views with every check passing; the views are not committed.
