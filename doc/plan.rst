@@ -641,7 +641,7 @@ the lane and 99.5% and 99.2% at the top, with each exclusion's reason in the
 sign-off configuration. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-Two changes have been made since. The transform's complex multiply formed two
+Three changes have been made since. The transform's complex multiply formed two
 17 x 9 products and their sum in one cycle, which missed setup by 1.005 ns
 at slow in the top's full sign-off run of the flow of commit b21fb03. Each
 unit now registers its four partial products apart and sums them with the
@@ -657,4 +657,20 @@ registered copies of the flag, two for the rank swap and one for each
 output slot, loaded when ``pass`` advances, so each copy always equals
 ``pass == 3``. The copies are declared ``(* keep *)``, and synthesis keeps
 their flops, which it would otherwise merge into one.
+
+The third change follows the top's sign-off run in the release build of
+commit cc8e976 (runs/release.rst), which missed setup by 0.291 ns on eight
+paths into ``u_peak.delta``. Each ran from the divisor register through the
+divider's 37-bit subtraction and then through the 9-bit negation that gave
+the offset its sign, in the last divide step. The peak search now holds the
+offset as a magnitude (``delta_magnitude``) and gives it the numerator's
+sign in the next state, where the offset is added to the bin position. The
+numerator is not written between the curvature step and that addition, so
+the sum, the start value and their timing in cycles are unchanged; the
+subtraction now ends at a register. The start point of those paths is named
+``u_peak.numerator[0]`` in the netlists, because synthesis merges that flop
+with ``u_peak.denominator[1]``: both take the parity of the lower and upper
+neighbour powers. The top's bench passes, and coverage reads 99.5% of lines
+and 99.3% of branches (signoff run of the working tree, function checks only,
+before the release build).
 

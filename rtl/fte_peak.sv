@@ -110,6 +110,10 @@ module fte_peak (
   logic [6:0]         quotient_next;
   logic [2:0]         divide_count;
   logic               flat;
+  // The offset is held as a magnitude and takes the numerator's sign in
+  // OFFSET, so that the divider's last step ends at a register rather than
+  // running on through a negation.
+  logic [7:0]         delta_magnitude;
   logic [8:0]         delta;
   logic [15:0]        bin_position;
   logic [15:0]        multiplier;
@@ -120,6 +124,7 @@ module fte_peak (
   assign remainder_doubled = {remainder, 1'b0};
   assign remainder_reduced = remainder_doubled - denominator;
   assign quotient_next = {quotient[5:0], ~remainder_reduced[36]};
+  assign delta = numerator[34] ? -{1'b0, delta_magnitude} : {1'b0, delta_magnitude};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,7 +145,7 @@ module fte_peak (
       quotient <= '0;
       divide_count <= '0;
       flat <= 1'b0;
-      delta <= '0;
+      delta_magnitude <= '0;
       bin_position <= '0;
       multiplier <= '0;
       accumulator <= '0;
@@ -192,7 +197,7 @@ module fte_peak (
         // no curvature: offset 0 and FLAT_PEAK
         CHECK: begin
           flat <= denominator[36] || denominator == '0;
-          delta <= '0;
+          delta_magnitude <= '0;
           remainder <= {magnitude, 1'b0};
           if (denominator[36] || denominator == '0) begin
             state <= OFFSET;
@@ -206,7 +211,7 @@ module fte_peak (
           quotient <= '0;
           divide_count <= '0;
           if ({1'b0, remainder} >= denominator) begin
-            delta <= numerator[34] ? -9'd128 : 9'd128;
+            delta_magnitude <= 8'd128;
             state <= OFFSET;
           end else begin
             state <= DIVIDE;
@@ -219,7 +224,7 @@ module fte_peak (
           quotient <= quotient_next[5:0];
           divide_count <= divide_count + 3'd1;
           if (divide_count == 3'd6) begin
-            delta <= numerator[34] ? -{2'b00, quotient_next} : {2'b00, quotient_next};
+            delta_magnitude <= {1'b0, quotient_next};
             state <= OFFSET;
           end
         end
