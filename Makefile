@@ -30,7 +30,8 @@ LANE_SDC ?= constraints/fte_lane.sdc
 TOP_SDC ?= constraints/fte_top.sdc
 
 stamp := flow/common/stamp.sh
-# the database the lane's abstract and timing views are written from
+# the database the lane's abstract and timing views are written from: the
+# final one of its second ECO round, or an earlier stage for a trial
 LANE_ABSTRACT_STAGE ?= final
 REPAIR_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 ALL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -99,11 +100,12 @@ $(LANE)/cts.odb: $(LANE)/cts.stamp
 # would carry the slow corner's clock-to-output.
 # VIEW_CORNER names the view's corner alone, so that the stages before
 # keep the corner they were built at.
-$(LANE)/abstract_$(VIEW_CORNER).stamp: $(LANE)/$(LANE_ABSTRACT_STAGE).odb $(if $(filter final,$(LANE_ABSTRACT_STAGE)),$(LANE)/final_extracted.spef) $(LANE_SDC) $(abstract_tcl) flow/fte_lane/setup.tcl FORCE
+LANE_ABSTRACT_DIR = $(if $(filter final,$(LANE_ABSTRACT_STAGE)),$(LANE)_eco,$(LANE))
+$(LANE)/abstract_$(VIEW_CORNER).stamp: $(LANE_ABSTRACT_DIR)/$(LANE_ABSTRACT_STAGE).odb $(if $(filter final,$(LANE_ABSTRACT_STAGE)),$(LANE_ABSTRACT_DIR)/final_extracted.spef) $(LANE_SDC) $(abstract_tcl) flow/fte_lane/setup.tcl FORCE
 	@$(stamp) $@ MODE=$(MODE) CORNER=$(VIEW_CORNER) ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) -- $(filter-out FORCE,$^)
 
 $(LANE)/fte_lane.lef $(LANE)/fte_lane_$(VIEW_CORNER).lib &: $(LANE)/abstract_$(VIEW_CORNER).stamp
-	CORNER=$(VIEW_CORNER) ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) DESIGN=fte_lane RESULTS=$(LANE) SDC_FILE=$(LANE_SDC) \
+	CORNER=$(VIEW_CORNER) ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_ABSTRACT_DIR) DESIGN=fte_lane RESULTS=$(LANE) SDC_FILE=$(LANE_SDC) \
 	  $(call run_stage,$(LANE)/abstract_$(VIEW_CORNER).log,flow/common/abstract.tcl)
 
 # top, on the lane's abstract and timing view
@@ -161,18 +163,18 @@ endif
 # CI: the lane through global placement and scan stitching
 ci-place: lane-global
 
-# pictures for the run records
+# pictures for the run records; a level's final picture is of its second
+# ECO round
 PICTURE_STAGE ?= final
-lane-picture: $(LANE)/$(PICTURE_STAGE).odb
-	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS=$(LANE) RESOLUTION=2.0 PICTURE=runs/fte_lane_$(PICTURE_STAGE).png \
-	  $(call run_stage,$(LANE)/picture.log,flow/common/picture.tcl)
+picture_dir = $(if $(filter final,$(PICTURE_STAGE)),$(1)_eco,$(1))
+lane-picture: $(call picture_dir,$(LANE))/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS=$(call picture_dir,$(LANE)) RESOLUTION=2.0 PICTURE=runs/fte_lane_$(PICTURE_STAGE).png \
+	  $(call run_stage,$(call picture_dir,$(LANE))/picture.log,flow/common/picture.tcl)
 	convert runs/fte_lane_$(PICTURE_STAGE).png -resize 1000x1000\> -colors 16 -strip runs/fte_lane_$(PICTURE_STAGE).png
 
-# the top's final picture is of its second ECO round
-top_picture_dir = $(if $(filter final,$(PICTURE_STAGE)),$(TOP_ECO),$(TOP))
-top-picture: $(top_picture_dir)/$(PICTURE_STAGE).odb
-	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS=$(top_picture_dir) RESOLUTION=2.5 PICTURE=runs/fte_top_$(PICTURE_STAGE).png \
-	  $(call run_stage,$(top_picture_dir)/picture.log,flow/common/picture.tcl)
+top-picture: $(call picture_dir,$(TOP))/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS=$(call picture_dir,$(TOP)) RESOLUTION=2.5 PICTURE=runs/fte_top_$(PICTURE_STAGE).png \
+	  $(call run_stage,$(call picture_dir,$(TOP))/picture.log,flow/common/picture.tcl)
 	convert runs/fte_top_$(PICTURE_STAGE).png -resize 1000x1000\> -colors 16 -strip runs/fte_top_$(PICTURE_STAGE).png
 
 # placed timing in every mode, one session a mode
@@ -209,13 +211,13 @@ mbist-sim:
 # views. Every step runs; the target fails at the end if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-FINAL_SIMS := build/fte_top_eco/final.odb build/fte_lane/final.odb
+FINAL_SIMS := build/fte_top_eco/final.odb build/fte_lane_eco/final.odb
 .PHONY: signoff own-final
 signoff:
-	$(MAKE) lane-gds lane-views
+	$(MAKE) lane-eco lane-views
 	status=0; \
 	signoff run signoff/fte_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_fte_lane.log 2>&1 & lane_run=$$!; \
-	$(MAKE) top-gds top-eco || status=1; \
+	$(MAKE) top-eco || status=1; \
 	wait $$lane_run || status=1; \
 	tail -n 1 build/signoff_fte_lane.log; \
 	signoff run signoff/fte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_fte_top.log 2>&1 || status=1; \
@@ -232,7 +234,7 @@ own-final:
 	TEST_MAP_TABLES=$(FINAL_MAP) OUT=build/final_checks/scan tests/scan/run.sh $(FINAL_SIMS)
 	TEST_MAP_TABLES=$(FINAL_MAP) OUT=build/final_checks/mbist tests/mbist/run.sh $(FINAL_SIMS)
 	OUT=build/final_checks/four_state bash tests/four_state/run.sh
-	DESIGN=fte_lane PLACED_DB=build/fte_lane/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	DESIGN=fte_lane PLACED_DB=build/fte_lane_eco/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	DESIGN=fte_top PLACED_DB=build/fte_top_eco/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	$(MAKE) flat-timing
 

@@ -2,9 +2,10 @@
 #   cts -> repair (slow and fast together, functional mode)
 #       -> hold_shift, hold_capture (hold in the test modes)
 #       -> groute (global routing, repair, antennas) -> droute (detailed
-#          routing, fillers) -> final (extracted timing, ECO) -> final.gds
-#   and at the top a second ECO round on the final database, in a folder of
-#   its own, whose GDS is the top's
+#          routing, fillers) -> final (extracted timing, ECO)
+#   and a second ECO round on the final database, in a folder of its own
+#   (build/fte_lane_eco, build/fte_top_eco), whose database and GDS are the
+#   level's
 
 after_tree_tcl := $(common_tcl) flow/common/routed.tcl flow/common/scale_spef.py
 repair_tcl := $(after_tree_tcl) flow/common/repair.tcl flow/common/checks.tcl
@@ -24,12 +25,11 @@ top_macros := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # routed_stages PREFIX DIR DESIGN SDC EXTRA_ENV EXTRA_DEPS
 define routed_stages
-.PHONY: $(1)-repair $(1)-groute $(1)-droute $(1)-final $(1)-gds
+.PHONY: $(1)-repair $(1)-groute $(1)-droute $(1)-final
 $(1)-repair: $(2)/hold_capture.odb
 $(1)-groute: $(2)/groute.odb
 $(1)-droute: $(2)/droute.odb
 $(1)-final: $(2)/final.odb $(2)/final_extracted.spef
-$(1)-gds: $(2)/final.gds
 
 $(2)/repair.stamp: $(2)/cts.odb $(4) $$(repair_tcl) flow/$(3)/setup.tcl flow/$(3)/routing.tcl $(6) FORCE
 	@$$(stamp) $$@ CORNERS="$$(REPAIR_CORNERS)" -- $$(filter-out FORCE,$$^)
@@ -81,49 +81,51 @@ endef
 $(eval $(call routed_stages,lane,$(LANE),fte_lane,$(LANE_SDC),,))
 $(eval $(call routed_stages,top,$(TOP),fte_top,$(TOP_SDC),LANE_VIEWS=build/fte_lane,$(lane_corner_views)))
 
-# GDS: the lane's from the kit's cells and SRAMs, the top's with the lane's too
-$(LANE)/final.gds: $(LANE)/final.def flow/common/stream.py
-	$(PYTHON_EXE) flow/common/stream.py $< $(kit_lefs) $(call sram_lefs,$(lane_macros)) \
-	  -- $(kit_gds) $(call sram_gds,$(lane_macros)) -o $@.tmp fte_lane > $(LANE)/stream.log 2>&1 \
-	  || { tail -n 20 $(LANE)/stream.log; exit 1; }
-	mv $@.tmp $@
+# A second ECO round at each level, on the first round's final database and
+# its extraction: a round's edits move and reroute nets that the first
+# extraction did not see (a lane net of 707 um left 2% over its slew limit),
+# and only a fresh extraction shows them. final.tcl mends droute.odb on its
+# droute_extracted parasitics, so the round's folder holds those two under
+# that name, and its own results keep the final names.
+# eco_round PREFIX FIRST DIR DESIGN SDC EXTRA_ENV EXTRA_DEPS
+define eco_round
+.PHONY: $(1)-eco
+$(1)-eco: $(3)/final.gds $(3)/final_extracted.spef
 
-$(TOP)/final.gds: $(TOP)/final.def build/fte_lane/final.gds build/fte_lane/fte_lane.lef flow/common/stream.py
-	$(PYTHON_EXE) flow/common/stream.py $< $(kit_lefs) $(call sram_lefs,$(top_macros)) build/fte_lane/fte_lane.lef \
-	  -- $(kit_gds) $(call sram_gds,$(top_macros)) build/fte_lane/final.gds -o $@.tmp fte_top > $(TOP)/stream.log 2>&1 \
-	  || { tail -n 20 $(TOP)/stream.log; exit 1; }
-	mv $@.tmp $@
+$(3)/final.stamp: $(2)/final.odb $(2)/final_extracted.spef $(5) $$(final_tcl) flow/$(4)/setup.tcl flow/$(4)/routing.tcl $(7) FORCE
+	@mkdir -p $(3)
+	@$$(stamp) $$@ CORNERS="$$(REPAIR_CORNERS)" -- $$(filter-out FORCE,$$^)
+$(3)/final.odb $(3)/final.def $(3)/final.v &: $(3)/final.stamp
+	cp $(2)/final.odb $(3)/droute.odb
+	for corner in $$(REPAIR_CORNERS); do cp $(2)/final_extracted_$$$$corner.spef $(3)/droute_extracted_$$$$corner.spef || exit 1; done
+	CORNERS="$$(REPAIR_CORNERS)" DESIGN=$(4) RESULTS=$(3) SDC_FILE=$(5) $(6) \
+	  $$(call run_stage,$(3)/final.log,flow/common/final.tcl)
 
-# A second ECO round at the top, on the first round's final database and
-# its extraction. final.tcl mends droute.odb on its droute_extracted
-# parasitics, so the round's folder holds those two under that name, and
-# its own results keep the final names.
+$(3)/final_extracted.stamp: $(3)/final.odb $(5) $$(extract_tcl) flow/$(4)/setup.tcl flow/$(4)/routing.tcl $(7) FORCE
+	@$$(stamp) $$@ CORNERS="$$(REPAIR_CORNERS)" -- $$(filter-out FORCE,$$^)
+$(3)/final_extracted.spef: $(3)/final_extracted.stamp
+	FROM_STAGE=final CORNERS="$$(REPAIR_CORNERS)" DESIGN=$(4) RESULTS=$(3) SDC_FILE=$(5) $(6) \
+	  $$(call run_stage,$(3)/final_extract.log,flow/common/extract.tcl)
+endef
+
+LANE_ECO := $(LANE)_eco
 TOP_ECO := build/fte_top_eco
-.PHONY: top-eco
-top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/final_extracted.spef
+$(eval $(call eco_round,lane,$(LANE),$(LANE_ECO),fte_lane,$(LANE_SDC),,))
+$(eval $(call eco_round,top,$(TOP),$(TOP_ECO),fte_top,$(TOP_SDC),LANE_VIEWS=build/fte_lane,$(lane_corner_views)))
 
-$(TOP_ECO)/final.stamp: $(TOP)/final.odb $(TOP)/final_extracted.spef $(TOP_SDC) $(final_tcl) flow/fte_top/setup.tcl flow/fte_top/routing.tcl $(lane_corner_views) FORCE
-	@mkdir -p $(TOP_ECO)
-	@$(stamp) $@ CORNERS="$(REPAIR_CORNERS)" -- $(filter-out FORCE,$^)
-$(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v &: $(TOP_ECO)/final.stamp
-	cp $(TOP)/final.odb $(TOP_ECO)/droute.odb
-	for corner in $(REPAIR_CORNERS); do cp $(TOP)/final_extracted_$$corner.spef $(TOP_ECO)/droute_extracted_$$corner.spef || exit 1; done
-	CORNERS="$(REPAIR_CORNERS)" DESIGN=fte_top RESULTS=$(TOP_ECO) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane \
-	  $(call run_stage,$(TOP_ECO)/final.log,flow/common/final.tcl)
+$(LANE_ECO)/final.gds: $(LANE_ECO)/final.def flow/common/stream.py
+	$(PYTHON_EXE) flow/common/stream.py $< $(kit_lefs) $(call sram_lefs,$(lane_macros)) \
+	  -- $(kit_gds) $(call sram_gds,$(lane_macros)) -o $@.tmp fte_lane > $(LANE_ECO)/stream.log 2>&1 \
+	  || { tail -n 20 $(LANE_ECO)/stream.log; exit 1; }
+	mv $@.tmp $@
 
-$(TOP_ECO)/final_extracted.stamp: $(TOP_ECO)/final.odb $(TOP_SDC) $(extract_tcl) flow/fte_top/setup.tcl flow/fte_top/routing.tcl $(lane_corner_views) FORCE
-	@$(stamp) $@ CORNERS="$(REPAIR_CORNERS)" -- $(filter-out FORCE,$^)
-$(TOP_ECO)/final_extracted.spef: $(TOP_ECO)/final_extracted.stamp
-	FROM_STAGE=final CORNERS="$(REPAIR_CORNERS)" DESIGN=fte_top RESULTS=$(TOP_ECO) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane \
-	  $(call run_stage,$(TOP_ECO)/final_extract.log,flow/common/extract.tcl)
-
-$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def build/fte_lane/final.gds build/fte_lane/fte_lane.lef flow/common/stream.py
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def build/fte_lane_eco/final.gds build/fte_lane/fte_lane.lef flow/common/stream.py
 	$(PYTHON_EXE) flow/common/stream.py $< $(kit_lefs) $(call sram_lefs,$(top_macros)) build/fte_lane/fte_lane.lef \
-	  -- $(kit_gds) $(call sram_gds,$(top_macros)) build/fte_lane/final.gds -o $@.tmp fte_top > $(TOP_ECO)/stream.log 2>&1 \
+	  -- $(kit_gds) $(call sram_gds,$(top_macros)) build/fte_lane_eco/final.gds -o $@.tmp fte_top > $(TOP_ECO)/stream.log 2>&1 \
 	  || { tail -n 20 $(TOP_ECO)/stream.log; exit 1; }
 	mv $@.tmp $@
 
 # the lane's timing views, one session a corner
 .PHONY: lane-views
-lane-views: $(LANE)/final.odb $(LANE)/final_extracted.spef
+lane-views: $(LANE_ECO)/final.odb $(LANE_ECO)/final_extracted.spef
 	for corner in $(ALL_CORNERS); do $(MAKE) lane-abstract VIEW_CORNER=$$corner || exit 1; done

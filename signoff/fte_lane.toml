@@ -3,8 +3,8 @@ design = "designs/fte_lane.json"
 
 [files]
 synth = "build/fte_lane/synth.v"
-odb = "build/fte_lane/final.odb"
-gds = "build/fte_lane/final.gds"
+odb = "build/fte_lane_eco/final.odb"
+gds = "build/fte_lane_eco/final.gds"
 
 # modes, one SDC selecting its case analysis by SIGNOFF_MODE
 [[mode]]

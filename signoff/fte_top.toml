@@ -86,7 +86,7 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16
 [[macro]]
 name = "fte_lane"
 lef = "build/fte_lane/fte_lane.lef"
-gds = "build/fte_lane/final.gds"
+gds = "build/fte_lane_eco/final.gds"
 lib = { slow = "build/fte_lane/fte_lane_slow_1p08V_125C.lib", typical = "build/fte_lane/fte_lane_typ_1p20V_25C.lib", fast = "build/fte_lane/fte_lane_fast_1p32V_m40C.lib" }
 
 # The kit's main DRC rules only: with the extra rules a die of this size

@@ -150,7 +150,24 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
   unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+
+  # Only new and resized cells move in legalisation: a neighbour that moved
+  # had its nets routed again, and a lane net of 707 um came back 2% over
+  # its slew limit that way.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco round $eco_round: [llength $held] cells held in place"
 
   # Wires of every net on a new, resized or moved cell go, and the router
   # lays them again.

@@ -1,5 +1,5 @@
 # Default inputs of the flat timing run, sourced from the project root
-LANE_DIR=${LANE_DIR:-build/fte_lane}
+LANE_DIR=${LANE_DIR:-build/fte_lane_eco}
 TOP_DIR=${TOP_DIR:-build/fte_top_eco}
 LANE_NETLIST=${LANE_NETLIST:-$LANE_DIR/final.v}
 TOP_NETLIST=${TOP_NETLIST:-$TOP_DIR/final.v}

@@ -88,8 +88,8 @@ ImageMagick (`convert`, for the pictures), the IHP SG13G2 PDK under
 Every stage writes a database under `build/` and reruns only when the content
 of its inputs changes.
 
-    make lane-final lane-gds lane-views   # fte_lane to a routed, extracted database, GDS and timing views
-    make top-final top-gds top-eco        # fte_top on the lane's views, then its second ECO round
+    make lane-eco lane-views  # fte_lane routed, two ECO rounds, extracted, GDS and timing views
+    make top-eco              # fte_top on the lane's views, routed, two ECO rounds, GDS
     make signoff              # both levels to GDS from a clean checkout, both full sign-off runs, own checks
     make own-final            # scan, BIST, four-state, floorplan and flat timing checks on the final files
     make lane-synth FIT_WIDTH=18   # a trial width in a folder of its own
@@ -98,7 +98,9 @@ of its inputs changes.
 The stages after the clock tree are in `flow/routed.mk`: repair at the slow
 and fast corners together, hold repair in shift and capture, global and
 detailed routing with antenna repair, extraction in sessions of their own,
-the ECO and the GDS. The project's own flat timing script across both
+the ECO, and a second ECO round on a fresh extraction in a folder of its own
+(`build/fte_lane_eco`, `build/fte_top_eco`), whose database and GDS are the
+level's final ones. The project's own flat timing script across both
 levels is `tests/flat_timing`.
 
 ## Test command
@@ -128,7 +130,7 @@ and the TAP, chains and memory BIST in `doc/test_access.rst`.
 
 | view | files in `build/views` | written from |
 |---|---|---|
-| GDS | `fte_top.gds` (four lanes merged), `fte_lane.gds` | `build/fte_top_eco/final.gds`, `build/fte_lane/final.gds` |
+| GDS | `fte_top.gds` (four lanes merged), `fte_lane.gds` | `build/fte_top_eco/final.gds`, `build/fte_lane_eco/final.gds` |
 | netlist | `fte_top.v`, `fte_lane.v` | each level's final database |
 | LEF abstract | `fte_top.lef`, `fte_lane.lef` | each level's final database; the top's supply pins are its 10 TopMetal2 taps a rail |
 | Liberty, slow, typical, fast | `fte_top_CORNER.lib`, `fte_lane_CORNER.lib` | the final database and that corner's SPEF, one session a corner, ideal drivers; the top on the lane views beside it |

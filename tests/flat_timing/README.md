@@ -25,8 +25,8 @@ Each path can be given in the environment.
 
 | Variable | Default |
 |---|---|
-| LANE_NETLIST, TOP_NETLIST | build/fte_lane/final.v, build/fte_top_eco/final.v |
-| LANE_SPEF_DIR, TOP_SPEF_DIR | build/fte_lane, build/fte_top (final_extracted_CORNER.spef) |
+| LANE_NETLIST, TOP_NETLIST | build/fte_lane_eco/final.v, build/fte_top_eco/final.v |
+| LANE_SPEF_DIR, TOP_SPEF_DIR | build/fte_lane_eco, build/fte_top_eco (final_extracted_CORNER.spef) |
 | SDC | constraints/fte_top.sdc |
 | MODES, CORNERS | func shift capture bist, slow_1p08V_125C fast_1p32V_m40C |
 | OUTPUT | build/flat_timing |
