@@ -10,7 +10,8 @@ package fte_sram_watch;
   string first_idle_access = "";
 endpackage
 
-// Faults, each in every memory whose instance path holds the given text:
+// Faults, each in every memory whose instance path holds the given
+// instances (TEXT, as chosen() below reads it):
 //   +sram_fault=TEXT +sram_fault_bit=N +sram_fault_value=V
 //     array reads return bit N (default 0) at V (default 1)
 //   +sram_couple=TEXT +sram_couple_bit=N +sram_aggressor=A +sram_victim=B
@@ -58,13 +59,48 @@ module SRAM_1P_behavioral_bm_bist #(
   wire                    read = A_BIST_EN ? A_BIST_REN : A_REN;
   wire [P_DATA_WIDTH-1:0] written = (memory[address] & ~mask) | (data & mask);
 
+  // A text names whole instances, each ended by a dot (u_lane0.u_trig.),
+  // and is found in a run of the path's instances. A gate netlist keeps the
+  // flattened hierarchy in escaped names (u_lane0.\u_trig.u_macro), and the
+  // sign-off's gate simulation gives a flattened macro instance one more
+  // u_ (u_lane0.u_u_trig.u_macro), so backslashes and spaces are left out
+  // and each of the path's instances may carry that u_ in front.
+  function automatic void split_path(input string path, output string parts[$]);
+    string part;
+    parts = {};
+    part = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path.substr(i, i) == ".") begin
+        parts.push_back(part);
+        part = "";
+      end else if (path.substr(i, i) != "\\" && path.substr(i, i) != " ") begin
+        part = {part, path.substr(i, i)};
+      end
+    end
+    parts.push_back(part);
+  endfunction
+
   function automatic bit chosen(input string path, input string option);
     string text;
+    string names[$];
+    string wanted[$];
+    bit    found;
     if (!$value$plusargs({option, "=%s"}, text) || text.len() == 0) begin
       return 1'b0;
     end
-    for (int i = 0; i + text.len() <= path.len(); i++) begin
-      if (path.substr(i, i + text.len() - 1) == text) begin
+    if (text.substr(text.len() - 1, text.len() - 1) != ".") begin
+      $fatal(1, "+%s=%s: the text must end with a dot", option, text);
+    end
+    split_path(path, names);
+    split_path(text.substr(0, text.len() - 2), wanted);
+    for (int start = 0; start + wanted.size() <= names.size(); start++) begin
+      found = 1'b1;
+      foreach (wanted[k]) begin
+        if (names[start + k] != wanted[k] && names[start + k] != {"u_", wanted[k]}) begin
+          found = 1'b0;
+        end
+      end
+      if (found) begin
         return 1'b1;
       end
     end
