@@ -10,8 +10,13 @@ TopMetal2, three clocks (core, register ring and TAP) and three resets. The
 ports and their behaviour are specified in the interface specification,
 and the scan chains and TAP instructions in the test access notes.
 
-Figures come from the release build, one ``make signoff`` from a clean
-checkout of commit cc8e976, unless a figure names another run.
+Figures below come from the build of commit cc8e976, one ``make signoff``
+from a clean checkout, unless a figure names another run. The release build
+of commit cd0056b (runs/release.rst) has the same outline, pins and taps;
+its figures that differ are: clock insertion through the hierarchy 2.954 ns
+at slow and 1.246 ns at fast, skew 0.415 ns and 0.154 ns, top power at full
+load 196.7 mW, and the top's own static drop 0.83%. The lane's abstract
+views of that build are written from its second ECO round.
 
 Views
 -----

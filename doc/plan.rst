@@ -500,7 +500,9 @@ of half a point.
    * - ``fte_top``
      - 3,365.76 x 1,689.66 um (5.687 mm2)
      - 3,357.12 x 1,682.10 um (5.647 mm2)
-     - 54.0% of the own area (1,471,954 um2) at floorplan (target 54%),
+     - 53.8% of the own area (1,471,954 um2) at floorplan (target 54%;
+       release build of cd0056b, 54.0% on the netlist before the third RTL
+       change),
        with 528,284 um2 of cells and 266,081 um2 of SRAMs
 
 Clock tree
@@ -670,7 +672,8 @@ the sum, the start value and their timing in cycles are unchanged; the
 subtraction now ends at a register. The start point of those paths is named
 ``u_peak.numerator[0]`` in the netlists, because synthesis merges that flop
 with ``u_peak.denominator[1]``: both take the parity of the lower and upper
-neighbour powers. The top's bench passes, and coverage reads 99.5% of lines
-and 99.3% of branches (signoff run of the working tree, function checks only,
-before the release build).
+neighbour powers. In the top's sign-off run of the release build of commit
+cd0056b the bench passes, coverage reads 99.5% of lines and 99.3% of
+branches, mutants 96.7% and 80.0% in control, and no path of the divider
+misses.
 

@@ -191,3 +191,38 @@ Not run
 - ``signoff run --release`` on the top, whose plain run already fails.
 - A full build of the fixes made after cc8e976 (grid taps, scan stitching,
   design bench).
+
+Release build of cd0056b
+------------------------
+
+Three classes were fixed at their cause after the build of cc8e976 and
+built in one ``make signoff`` of cd0056b (runs/release.rst):
+
+- Lane slews. The two pins 2% over were one net of 707 um from an
+  ``a22oi_1``, which the ECO rerouted because legalisation moved the driver
+  by 1.9 um as a neighbour of an edit; the ECO's limit check had read the
+  old route. ECO legalisation now holds every unchanged cell in place
+  (98 nets routed again in place of 188), and a second ECO round on a fresh
+  extraction runs at the lane as at the top (five nets buffered in it). The
+  lane's electrical check passes in the release build.
+- Top setup in ``u_peak``. The eight endpoints ran from the divisor through
+  the divider's 37-bit subtraction and then the offset's 9-bit negation in
+  one cycle (the start point is named ``numerator[0]`` because synthesis
+  merged it with ``denominator[1]``). The offset is now held as a magnitude
+  and signed in the next state (plan, RTL freeze). The divider no longer
+  shows among the top's or the flat run's misses.
+- Off-grid taps: DRC passes.
+
+What the build found:
+
+- The top misses setup by 0.028 ns on one endpoint, a last-pass flag copy
+  into ``u_xform.g_unit[2].operand[32]``; flat timing reads -0.202 ns there
+  and -0.037 ns on ``u_xform.read_memory_delay[1]`` to ``split_e[22]``. Flat
+  timing reads the top's own paths 0.17 ns worse than the top's sign-off;
+  the cause of that difference is not found yet.
+- The lane's gate simulation failed two faulty-memory runs of the bench,
+  because the bench's memory model chose the faulty memory by a text of its
+  instance path and the sign-off's gate simulation names flattened memories
+  with one more ``u_``. CI runs the bench at RTL and the mutants, never gate
+  simulation, so it did not show this. The model is fixed (a439703) and the
+  lane's run repeated on the same build.

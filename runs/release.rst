@@ -1,5 +1,138 @@
-Release build: make signoff from a clean checkout of commit cc8e976
+Release build: make signoff from a clean checkout of commit cd0056b
 ===================================================================
+
+The repository was cloned afresh at commit cd0056b into an empty folder,
+with ``build`` linked to an empty cache folder, and built by::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--record
+
+It was started three times in the same checkout and build folder: once with
+``SIGNOFF_ARGS="--release --record"``, which the sign-off command refuses
+("CI and releases compare figures with the record"), and once more before
+that, stopped in the lane's global routing to remove stale pending rows
+(which made the commit cd0056b). Stages whose inputs were unchanged were not
+run again. From the first start to the end it took 7,445 s (2 h 4 min), the
+last invocation 1 h 24 min, on 15 cores beside other runs. It ended with
+exit status 2, because the top's sign-off and flat timing failed. Both
+sign-off runs wrote their figures to ``runs/signoff.csv`` (``--record``).
+
+What changed from the build of cc8e976 below: the lane's second ECO round on
+a fresh extraction, ECO legalisation that moves only new and resized cells,
+the peak search's offset signed a state later (plan, RTL freeze), the top's
+supply taps on the 5 nm grid, and scan stitching that keeps lockup latches
+off synchronizer outputs.
+
+Lane
+----
+
+``signoff run signoff/fte_lane.toml --record``: **SIGNOFF FAIL**, 28 checks
+pass and gate simulation fails::
+
+    FAIL  gatesim      18 of 22 items passed, 1074 s
+        fail synth/test=mbist_fault,fault_memory=7,sram_couple=u_lane1.u_model.,...:
+        BENCH FAIL MBIST_STATUS d555555555, expected 555555d555
+        fail synth/test=mbist_fault,fault_memory=4,sram_fault=u_lane0.u_trig.,...:
+        BENCH FAIL MBIST_STATUS d555555555, expected 5555555755
+        (and the same two on the final netlist)
+
+The bench's memory model picked the faulty memory by a text in its instance
+path, and the sign-off's gate simulation names a flattened memory
+``u_lane0.u_u_trig.u_macro``, so the fault was never planted and BIST passed
+where it had to fail. The model now matches whole instance names, each
+allowed that extra ``u_`` (commit a439703, the bench alone); the rebuilt
+gate bench then passes both runs on this netlist, and fails a run that
+names the wrong memory. The lane's run was repeated on the same build with
+that bench (lane rerun below).
+
+Electrical passes: the second ECO round buffered five nets that the fresh
+extraction showed near their limits, and the two slews of cc8e976 are gone.
+Setup +0.382 ns, hold +0.042 ns, power 35.6 mW, cell area 286,610 um2.
+
+Lane rerun
+----------
+
+``signoff run signoff/fte_lane.toml --record`` in the same checkout and
+build, with the bench of commit a439703 (the memory model alone changed):
+**SIGNOFF PASS**, 29 checks pass, gate simulation 22 of 22 runs. Mutants
+90.0% and 70.0% in control by the design's own bench alone. Its figures are
+those of the first run (setup +0.382 ns, hold +0.042 ns, 35.6 mW).
+
+Combined static IR drop at 1.25 times full load (``scripts/ir_combined.py``
+on the top's run and the lane rerun): VDD 0.834% + 0.065%, 1.124%; VSS
+0.804% + 0.038%, 1.052%; limit 2%.
+
+Top
+---
+
+``signoff run signoff/fte_top.toml --record``: **SIGNOFF FAIL**, 28 checks
+pass::
+
+    FAIL  slack        81 of 84 items passed
+        fail setup/func/slow_1p08V_125C: -0.0284 ns, u_xform.last_pass_rank[0]
+        to u_xform.g_unit[2].operand[32]; 1 of 9508 endpoints miss
+        (the same in capture and bist)
+    FAIL  levels       (the lane's run fails)
+
+DRC passes (the taps are on the grid), and so do electrical, crossings,
+LVS, gate simulation (22 runs, the faulty-memory runs among them) and
+mutants (96.7%, 80.0% in control). Coverage 99.5% of lines and 99.3% of
+branches. The divider's miss of cc8e976 is gone. Hold +0.042 ns, power
+196.7 mW, top's own IR drop 0.83%.
+
+The remaining endpoint is one of the last-pass flag copies into a unit's
+operand register, which the ECO rounds left 0.028 ns short at the sign-off's
+extraction.
+
+Own checks
+----------
+
+On the final netlists and databases (``make own-final``):
+
+- Scan: shift, load, capture and unload through all 16 chains pass (top
+  1,064/1,064/1,063/1,063 with 16 lockup latches, lane 515/515/515), and the
+  simulation agrees with the test access map, generated from these netlists.
+- March C- passes on all 19 memories (MBIST_STATUS 0xD555555555).
+- The four-state reset check passes.
+- The floorplan check passes at both levels (lane 52.3%, top 53.8%).
+- Flat timing fails on setup at slow alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow, fast (ns)
+     - hold slow, fast (ns)
+     - insertion slow, fast (ns)
+     - skew slow, fast (ns)
+   * - func, capture, bist
+     - -0.203 (2), +1.810
+     - +0.131, +0.023
+     - 2.954, 1.246
+     - 0.415, 0.154
+   * - shift
+     - +3.964, +4.452
+     - +0.131, +0.023
+     - 2.954, 1.246
+     - 0.415, 0.154
+
+The two endpoints: ``u_xform.last_pass_rank[0]`` to
+``u_xform.g_unit[2].operand[32]`` (-0.202 ns) and
+``u_xform.read_memory_delay[1]`` to ``u_xform.split_e[22]`` (-0.037 ns).
+Top registers spread 0.189 ns and the lanes 0.240 ns. Late clk arrival by
+sink group in shift (ns)::
+
+    group           slow            fast
+    top registers   2.765 - 2.954   1.143 - 1.225
+    top SRAMs       2.814 - 2.945   1.160 - 1.208
+    ring flops      2.773 - 2.853   1.150 - 1.204
+    u_lane0         2.539 - 2.779   1.091 - 1.203
+    u_lane1         2.540 - 2.780   1.092 - 1.203
+    u_lane2         2.621 - 2.861   1.135 - 1.246
+    u_lane3         2.608 - 2.848   1.128 - 1.238
+
+Earlier build: make signoff of commit cc8e976
+=============================================
+
 
 The repository was cloned afresh at commit cc8e976 into an empty folder,
 with ``build`` linked to an empty cache folder, and built by one command::

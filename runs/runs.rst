@@ -173,3 +173,21 @@ area after the stage, macros aside.
      - 0
      - 64 (tap shapes off grid)
      - 650,112
+   * - release build (lane) of cd0056b, one ``make signoff`` from a clean checkout (runs/release.rst)
+     - fte_lane, c589d5d, flow cd0056b
+     - routed, GDS, two ECO rounds, sign-off FAIL (28 passed, gatesim failed on the bench's fault naming)
+     - +0.382
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 286,610
+   * - release build (top) of cd0056b, one ``make signoff`` from a clean checkout (runs/release.rst)
+     - fte_top, 6ca170f, flow cd0056b
+     - routed, GDS, two ECO rounds, sign-off FAIL (28 passed; slack, levels failed)
+     - -0.028
+     - -0.028
+     - +0.042
+     - 0
+     - 0
+     - 638,610

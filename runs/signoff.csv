@@ -3,33 +3,33 @@ fte_lane,bench_cycles_per_column,1836
 fte_lane,bench_cycles_per_column_half_rate,1836
 fte_lane,bench_full_load_end_ns,1.30469e+06
 fte_lane,bench_full_load_start_ns,1.20454e+06
-fte_lane,cell_area_um2,286525
+fte_lane,cell_area_um2,286608
 fte_lane,core_area_um2,1.02657e+06
 fte_lane,die_area_um2,1.04376e+06
 fte_lane,excepted_endpoints,5656
 fte_lane,exceptions,8
-fte_lane,hold_slack_ns,0.041144
+fte_lane,hold_slack_ns,0.04188
 fte_lane,max_delays_ns,48.333
 fte_lane,period_ns,8.333
-fte_lane,power_mw,35.6051
-fte_lane,setup_slack_ns,0.38056
+fte_lane,power_mw,35.5952
+fte_lane,setup_slack_ns,0.382003
 fte_lane,synth_cells,17585
 fte_lane,timed_endpoints,20102
-fte_lane,wire_length_um,1.07179e+06
+fte_lane,wire_length_um,1.07091e+06
 fte_top,bench_cycles_per_column,1836
 fte_top,bench_cycles_per_column_half_rate,1836
 fte_top,bench_full_load_end_ns,1.30469e+06
 fte_top,bench_full_load_start_ns,1.20454e+06
-fte_top,cell_area_um2,650112
+fte_top,cell_area_um2,638613
 fte_top,core_area_um2,5.64701e+06
 fte_top,die_area_um2,5.68699e+06
-fte_top,excepted_endpoints,17067
+fte_top,excepted_endpoints,17061
 fte_top,exceptions,21
-fte_top,hold_slack_ns,0.050966
+fte_top,hold_slack_ns,0.042016
 fte_top,max_delays_ns,98.333
 fte_top,period_ns,8.333
-fte_top,power_mw,196.919
-fte_top,setup_slack_ns,-0.290926
-fte_top,synth_cells,38491
-fte_top,timed_endpoints,54696
-fte_top,wire_length_um,3.03251e+06
+fte_top,power_mw,196.733
+fte_top,setup_slack_ns,-0.0284
+fte_top,synth_cells,38151
+fte_top,timed_endpoints,54684
+fte_top,wire_length_um,2.98539e+06

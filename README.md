@@ -13,52 +13,55 @@ TAP.
 
 The design is **not signed off**: it is signed off only when both levels
 give SIGNOFF PASS and every own check passes. Both levels were rebuilt by one
-`make signoff` from a clean checkout of commit cc8e976, which took 2 h 59 min
+`make signoff` from a clean checkout of commit cd0056b, which took 2 h 4 min
 (runs/release.rst). Release 1.0 is not marked, because that build is not
 signed off.
 
-- The lane is **SIGNOFF FAIL** on one check: 28 checks pass, and two pins
-  are 2% over their slew limit after the ECO.
-- The top is **SIGNOFF FAIL**: 26 checks pass, setup misses by 0.291 ns at
-  slow in `u_peak`'s divider (open), 64 supply tap shapes are off the 5 nm
-  grid (DRC), and `levels` fails with the lane. The taps are snapped to the
-  grid from commit 4939824 on, which no build has run yet.
-- Flat timing across both levels meets skew (0.429 ns against 0.6 ns, from
-  1.082 ns), insertion, hold in every mode and every fast figure; at slow the
-  top's setup miss shows there too (-0.463 ns).
+- The top is **SIGNOFF FAIL** on two checks of 30: setup misses by
+  0.028 ns at slow on one endpoint of 9,510 (`u_xform.last_pass_rank[0]` to
+  a unit operand register), and `levels` fails with the lane's first run.
+  DRC, LVS, electrical, crossings, gate simulation and the rest pass.
+- The lane's run in that build failed gate simulation alone (28 checks
+  passed), on two faulty-memory runs of the bench whose faults never reached
+  the gate netlist's memories. The bench is fixed in a439703, and the lane's
+  run was repeated on the same build: **SIGNOFF PASS**, 29 checks.
+- Flat timing across both levels meets skew (0.415 ns against 0.6 ns),
+  insertion (2.954 ns), hold in every mode and every fast figure; at slow it
+  misses setup by 0.202 ns on the same top path and by 0.037 ns on one more.
 - Scan through all 16 chains, March C- on all 19 memories, the four-state
   check and the floorplan check pass on the final netlists.
 
 Every miss stands in `signoff/pending` with its cause and the attempts made.
-The RTL is frozen as of commit 07eaeac, with two changes since (plan, RTL
+The RTL is frozen as of commit 07eaeac, with three changes since (plan, RTL
 freeze).
 
 ## Targets and results
 
-"Release" is the `make signoff` of commit cc8e976 from a clean checkout.
+"Release" is the `make signoff` of commit cd0056b from a clean checkout
+(runs/release.rst); "lane rerun" is the lane's sign-off run repeated on that
+build with the bench of commit a439703.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, release |
-| lane, full sign-off | SIGNOFF PASS | FAIL: 28 passed, electrical failed (2 slews at 2.557 and 2.554 ns against 2.507 ns) | release, runs/signoff.csv |
-| lane setup and hold, every mode, three corners | 0 | setup +0.381 ns at slow, hold +0.041 ns | release |
-| lane DRC, LVS, routing, antennas, power | clean, clean, 0, none | clean, clean, 0, none, 35.6 mW | release |
-| top, full sign-off | SIGNOFF PASS | FAIL: 26 passed; slack open (setup -0.291 ns at slow, 8 endpoints), DRC (64 tap shapes off grid), levels (the lane's run) | release, runs/signoff.csv |
-| top electrical, crossings, LVS, routing, antennas, power | within limits, clean | pass, pass, clean, 0, none, 196.9 mW | release |
-| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.126%, VSS 1.053% (`scripts/ir_combined.py`; top 0.835% and 0.804%, lane 0.066% and 0.038%) | release |
-| core skew through the hierarchy | 0.6 ns | 0.429 ns at slow, 0.123 ns at fast, every mode (was 1.082 ns) | release, flat timing |
-| insertion through the hierarchy | 5.1 ns | 3.036 ns at slow | release, flat timing |
-| flat setup and hold, every mode | 0 | setup -0.463 ns at slow (top's `u_peak`), +1.648 ns at fast; hold +0.029 ns | release, flat timing |
-| capture from `rst_n` | 0 | bound by one shift period, met (was -1.775 ns) | release, flat timing |
-| lane clock | insertion at most 1.8 ns | mean arrival 1.678 ns at slow, port registers within 0.085 ns of it | release |
-| starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top 54.0% | release, `scripts/check_floorplan.tcl` |
+| lane, full sign-off | SIGNOFF PASS | release: FAIL, 28 passed, gatesim failed (bench fault naming); lane rerun: **PASS**, 29 passed | release, lane rerun, runs/signoff.csv |
+| lane setup and hold, every mode, three corners | 0 | setup +0.382 ns at slow, hold +0.042 ns | release |
+| lane electrical, DRC, LVS, routing, antennas, power | within limits, clean, clean, 0, none | pass (the two slews of cc8e976 are gone), clean, clean, 0, none, 35.6 mW | release |
+| top, full sign-off | SIGNOFF PASS | FAIL: 28 passed; slack (setup -0.028 ns at slow, 1 endpoint), levels (the lane's run) | release, runs/signoff.csv |
+| top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean (taps on the grid), pass, pass, clean, pass, 196.7 mW | release |
+| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.124%, VSS 1.052% (`scripts/ir_combined.py`; top 0.834% and 0.804%, lane 0.065% and 0.038%) | release, lane rerun |
+| core skew through the hierarchy | 0.6 ns | 0.415 ns at slow, 0.154 ns at fast, every mode | release, flat timing |
+| insertion through the hierarchy | 5.1 ns | 2.954 ns at slow | release, flat timing |
+| flat setup and hold, every mode | 0 | setup -0.202 ns at slow (top's `u_xform.last_pass_rank[0]`, 2 endpoints), +1.810 ns at fast; hold +0.023 ns | release, flat timing |
+| capture from `rst_n` | 0 | bound by one shift period, met | release, flat timing |
+| starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top 53.8% | release, `scripts/check_floorplan.tcl` |
 | die area | lane at most 1,055,000 um2, top at most 5,740,000 um2 | 1,043,764 um2, 5,686,990 um2 | release |
 | channels between lanes | at most 40 um | 39.36 um | release |
-| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,064/1,064/1,064/1,063 with 16 lockup latches; every chain shifts, loads, captures and unloads through the top ports, and the simulation agrees with the test access map | release, own checks |
+| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,064/1,064/1,063/1,063 with 16 lockup latches; every chain shifts, loads, captures and unloads through the top ports, and the simulation agrees with the test access map | release, own checks |
 | March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass, MBIST_STATUS 0xD555555555 | release, own checks |
-| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,662, top 28,291 | release, synthesis reports |
-| coverage, lines and branches | 90% | lane 100% / 100%; top 99.5% / 99.2% | release |
-| mutants | 85% of 30, 70% of 20 in control | lane 28 / 30 and 18 / 20 (90.0% and 70.0% by the design's own bench alone, which binds at a release); top 29 / 30 and 18 / 20 | CI of commit dc901f6 |
+| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 28,039 | release, synthesis reports |
+| coverage, lines and branches | 90% | lane 100% / 100%; top 99.5% / 99.3% | release |
+| mutants | 85% of 30, 70% of 20 in control | lane 90.0% and 70.0% by the design's own bench alone; top 96.7% and 80.0% | release |
 
 The estimate of 15,000 cells at the top is missed by a factor of two. Most of
 it is the transform, which needs six real 17 x 17 multiplies a cycle to hold
