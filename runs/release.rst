@@ -83,6 +83,10 @@ The remaining endpoint is one of the last-pass flag copies into a unit's
 operand register, which the ECO rounds left 0.028 ns short at the sign-off's
 extraction.
 
+After the lane rerun passed, ``signoff run signoff/fte_top.toml --record``
+was repeated on the same build: **SIGNOFF FAIL**, 29 checks pass, levels
+among them, and slack fails alone with the same endpoint (-0.0284 ns).
+
 Own checks
 ----------
 

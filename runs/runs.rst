@@ -191,3 +191,12 @@ area after the stage, macros aside.
      - 0
      - 0
      - 638,610
+   * - release build (top) of cd0056b, sign-off repeated after the lane rerun passed (runs/release.rst)
+     - fte_top, 6ca170f, flow cd0056b
+     - sign-off FAIL (29 passed; slack failed, levels passed)
+     - -0.028
+     - -0.028
+     - +0.042
+     - 0
+     - 0
+     - 638,610

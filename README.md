@@ -17,10 +17,12 @@ give SIGNOFF PASS and every own check passes. Both levels were rebuilt by one
 (runs/release.rst). Release 1.0 is not marked, because that build is not
 signed off.
 
-- The top is **SIGNOFF FAIL** on two checks of 30: setup misses by
-  0.028 ns at slow on one endpoint of 9,510 (`u_xform.last_pass_rank[0]` to
-  a unit operand register), and `levels` fails with the lane's first run.
-  DRC, LVS, electrical, crossings, gate simulation and the rest pass.
+- The top is **SIGNOFF FAIL** on one check: setup misses by 0.028 ns at
+  slow on one endpoint of 9,510 (`u_xform.last_pass_rank[0]` to a unit
+  operand register). In the make signoff run `levels` failed too, with the
+  lane's first run; the top's run repeated on the same build after the lane
+  rerun passes 29 checks, levels among them. DRC, LVS, electrical,
+  crossings, gate simulation and the rest pass.
 - The lane's run in that build failed gate simulation alone (28 checks
   passed), on two faulty-memory runs of the bench whose faults never reached
   the gate netlist's memories. The bench is fixed in a439703, and the lane's
@@ -47,7 +49,7 @@ build with the bench of commit a439703.
 | lane, full sign-off | SIGNOFF PASS | release: FAIL, 28 passed, gatesim failed (bench fault naming); lane rerun: **PASS**, 29 passed | release, lane rerun, runs/signoff.csv |
 | lane setup and hold, every mode, three corners | 0 | setup +0.382 ns at slow, hold +0.042 ns | release |
 | lane electrical, DRC, LVS, routing, antennas, power | within limits, clean, clean, 0, none | pass (the two slews of cc8e976 are gone), clean, clean, 0, none, 35.6 mW | release |
-| top, full sign-off | SIGNOFF PASS | FAIL: 28 passed; slack (setup -0.028 ns at slow, 1 endpoint), levels (the lane's run) | release, runs/signoff.csv |
+| top, full sign-off | SIGNOFF PASS | release: FAIL, 28 passed, slack (setup -0.028 ns at slow, 1 endpoint) and levels (the lane's first run); top rerun after the lane rerun: FAIL, 29 passed, slack alone | release, top rerun, runs/signoff.csv |
 | top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean (taps on the grid), pass, pass, clean, pass, 196.7 mW | release |
 | static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.124%, VSS 1.052% (`scripts/ir_combined.py`; top 0.834% and 0.804%, lane 0.065% and 0.038%) | release, lane rerun |
 | core skew through the hierarchy | 0.6 ns | 0.415 ns at slow, 0.154 ns at fast, every mode | release, flat timing |
