@@ -20,6 +20,60 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
+# A buffer at the far end of a long wire from a weaker driver goes next to
+# that driver, so that the stronger cell drives the wire. In the top's
+# build of commit cd0056b a nand3_1 drove 180 um into the buffer that fed a
+# unit operand register, 0.87 ns in that one stage; repair read the path
+# as mended after one resize and eleven pin swaps, and the extraction after
+# routing read it at -0.20 ns again. Only buffers on setup-violating paths,
+# the one load of their driver's net, are moved.
+set eco_far_buffer_um 100
+
+proc far_buffers {} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $::eco_far_buffer_um]
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pins [lreverse [[$path_end path] pins]]
+    for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+      set driver [lindex $pins $i]
+      set load [lindex $pins [expr {$i + 1}]]
+      if {[$driver is_top_level_port] || [$load is_top_level_port] || [sta::is_clock $driver]
+          || [get_property $driver direction] ne "output"} {
+        continue
+      }
+      set driver_inst [sta::sta_to_db_inst [$driver instance]]
+      set buffer [sta::sta_to_db_inst [$load instance]]
+      if {![regexp {^sg13g2_buf_([0-9]+)$} [[$buffer getMaster] getName] -> buffer_drive]
+          || ![regexp {_([0-9]+)$} [[$driver_inst getMaster] getName] -> driver_drive]
+          || $driver_drive >= $buffer_drive || [[$driver_inst getMaster] isBlock]} {
+        continue
+      }
+      set net [[$driver_inst findITerm [get_property $driver lib_pin_name]] getNet]
+      if {[$net getITermCount] != 2 || [$net getBTermCount] != 0} {
+        continue
+      }
+      lassign [$driver_inst getLocation] driver_x driver_y
+      lassign [$buffer getLocation] buffer_x buffer_y
+      if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) > $limit} {
+        dict set found [$buffer getName] [list $buffer $driver_inst]
+      }
+    }
+  }
+  return $found
+}
+
+proc move_far_buffers {buffers} {
+  dict for {name pair} $buffers {
+    lassign $pair buffer driver
+    lassign [$driver getLocation] x y
+    set width [[$driver getMaster] getWidth]
+    puts "eco: [[$buffer getMaster] getName] $name moved next to its driver [$driver getName]"
+    $buffer setOrient [$driver getOrient]
+    $buffer setLocation [expr {$x + $width}] $y
+  }
+}
+
 proc violating_endpoints {} {
   set count 0
   foreach delay {max min} {
@@ -134,6 +188,7 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   # smallest buffers and put 2 ns on data paths, so those are barred too
   # until hold repair.
   set_dont_use $eco_design_dont_use
+  move_far_buffers [far_buffers]
   dict for {name master} $eco_drivers {
     replace_cell $name $master
   }

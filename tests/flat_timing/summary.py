@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Collect the flat timing sessions into summary.txt, and fail on any miss."""
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -50,6 +51,10 @@ def session(folder, corner):
         for line in log.read_text().splitlines():
             if line.strip():
                 problems.append(f"sta.log: {line.strip()}")
+
+    views = folder / "views.txt"
+    if not views.exists() or not views.read_text().split():
+        problems.append("no views.txt")
 
     values = read_results(folder / "results.txt", problems)
 
@@ -153,6 +158,9 @@ def main():
     lines.append("")
     lines.append(f"limits: setup and hold slack >= 0, clk insertion <= {INSERTION_LIMIT_NS['slow_1p08V_125C']} ns "
                  f"at slow_1p08V_125C, clk skew <= {SKEW_LIMIT_NS} ns (flat and in each lane)")
+    read = sorted({line for folder in output.glob("*/*") if (folder / "views.txt").exists()
+                   for line in (folder / "views.txt").read_text().split()})
+    lines.append(f"views read ({os.environ.get('CELL_VIEWS', 'signoff')}): " + ", ".join(read))
     if failures:
         shown = failures[:200]
         lines += ["", f"FAIL: {len(failures)} problems"] + shown
