@@ -55,7 +55,7 @@ with ``+test=NAME``) and lane bench runs ``lane:NAME`` (``tb/fte_lane_tb.sv``).
        ``scan_out`` are never registered across the boundary.
      - scan shift and capture simulation through every chain
        (``tests/scan``) on the final netlists of the release build of commit
-       cd0056b: every chain
+       0eab5a5: every chain
        shifts, loads, captures and unloads through the top ports
    * - R5
      - The ring flops behind the test clock mux sat 0.85 ns from the root
@@ -65,10 +65,10 @@ with ``+test=NAME``) and lane bench runs ``lane:NAME`` (``tb/fte_lane_tb.sv``).
        top's tree script pads it in line with the registers. Skew is
        measured in every mode. No chain starts or ends on a ring flop.
      - flat timing in shift and capture at slow and fast
-       (``tests/flat_timing``), release build of commit cd0056b: the ring
-       flops arrive at 2.773 to 2.853 ns at slow against 2.765 to 2.954 ns
-       for the top's registers, and flat skew is 0.415 ns at slow and
-       0.154 ns at fast (limit 0.6 ns)
+       (``tests/flat_timing``), release build of commit 0eab5a5: the ring
+       flops arrive at 2.751 to 2.833 ns at slow against 2.743 to 2.931 ns
+       for the top's registers, and flat skew is 0.410 ns at slow and
+       0.155 ns at fast (limit 0.6 ns)
    * - R6
      - A ring reset between the core's second synchronizer edge and its
        capture cleared the held address and data, so the core wrote zero to
@@ -112,7 +112,7 @@ with ``+test=NAME``) and lane bench runs ``lane:NAME`` (``tb/fte_lane_tb.sv``).
      - medium
      - A 31 um gap between the memories at the centre for the ``clk`` pin
        and trunk, kept free of cells.
-     - flat timing, release build of commit cd0056b: insertion 2.954 ns at slow
+     - flat timing, release build of commit 0eab5a5: insertion 2.931 ns at slow
        through the hierarchy (limit 5.1 ns), with the clk pin and the trunk
        in the gap
    * - R12

@@ -11,12 +11,15 @@ ports and their behaviour are specified in the interface specification,
 and the scan chains and TAP instructions in the test access notes.
 
 Figures below come from the build of commit cc8e976, one ``make signoff``
-from a clean checkout, unless a figure names another run. The release build
-of commit cd0056b (runs/release.rst) has the same outline, pins and taps;
-its figures that differ are: clock insertion through the hierarchy 2.954 ns
-at slow and 1.246 ns at fast, skew 0.415 ns and 0.154 ns, top power at full
-load 196.7 mW, and the top's own static drop 0.83%. The lane's abstract
-views of that build are written from its second ECO round.
+from a clean checkout, unless a figure names another run. Release 1.0 is
+the build of commit 0eab5a5 (runs/release.rst), with the same outline, pins
+and taps; its figures that differ are: clock insertion through the
+hierarchy 2.931 ns at slow and 1.232 ns at fast, skew 0.410 ns and
+0.155 ns (flat timing on the cell views that the sign-off reads), top
+power at full load 196.7 mW, the top's own static drop 0.834% (VDD) and
+0.804% (VSS), combined per rail at 1.25 times full-load power 1.124% and
+1.052%. The lane's abstract views of that build are written from its
+second ECO round.
 
 Views
 -----
@@ -524,38 +527,22 @@ when all passed. Update-DR of ``MBIST_CTRL`` with 0 returns the memories to
 function, and the tables must then be loaded again because BIST overwrites
 them.
 
-Not signed off
---------------
+Sign-off
+--------
 
-Neither level is signed off, and release 1.0 is not marked. In the release
-build the lane's sign-off run ends SIGNOFF FAIL with 28 checks passed and
-the top's with 26. Their misses, and that of the project's flat timing
-across both levels, are listed below.
+Both levels are signed off: in the release build of commit 0eab5a5 the
+lane's sign-off run gives SIGNOFF PASS (29 checks, and 30 with
+``--release``) and the top's SIGNOFF PASS (30 checks, and 31 with
+``--release``). The project's flat timing across both levels meets setup,
+hold, skew and insertion in every mode at slow and fast, on the cell views
+that the sign-off reads. What that leaves out:
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - found by
-   * - lane, electrical
-     - two slews at slow, 2.557 ns and 2.554 ns against 2.507 ns
-     - lane sign-off run
-   * - top, setup at slow in ``func``, ``capture`` and ``bist``
-     - -0.291 ns on 8 endpoints in the divider of ``u_peak``
-     - top sign-off run
-   * - top, DRC
-     - 64 supply tap shapes off the manufacturing grid
-       (``topmetal2_pin_Offgrid``), fixed in commit 4939824 and not yet built
-     - top sign-off run
-   * - top, levels
-     - fails because the lane's run fails
-     - top sign-off run
-   * - setup through the hierarchy
-     - -0.463 ns at slow, in ``u_peak``
-     - flat timing
-
-Every other check of the flat timing is met.
+- The sign-off reads the flow platform's cell Liberty (revision 0.1.3);
+  the kit's own files (revision 0.1.4) are about 2% slower at slow, and on
+  them a development build of the released top read flat setup -0.038 ns
+  on one endpoint inside the top (``u_xform.read_memory_delay[1]`` to
+  ``u_xform.split_e[22]``). A chip that times with the kit's newer views
+  sees that path.
 
 DRC at the top was run with the kit's main rules only, because the extra
 rules take over an hour on a die of this size. The combined static drop is

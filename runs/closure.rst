@@ -226,3 +226,98 @@ What the build found:
   with one more ``u_``. CI runs the bench at RTL and the mutants, never gate
   simulation, so it did not show this. The model is fixed (a439703) and the
   lane's run repeated on the same build.
+
+Top setup and the flat gap after cd0056b
+----------------------------------------
+
+The release build of cd0056b missed setup at the top by 0.028 ns on one
+endpoint, ``u_xform.last_pass_rank[0]`` to
+``u_xform.g_unit[2].operand[32]``, and flat timing read -0.202 ns on the
+same path.
+
+Cause of the top's miss. The path's last gate, an ``sg13g2_nand3_1``, drove
+180 um of wire (59.6 fF) into the buffer in front of the operand register:
+0.87 ns in that stage at slow. Both ECO rounds saw the path. In the second,
+repair reported it mended (-0.206 to +0.029 ns by one resize and eleven pin
+swaps), and the extraction after routing read -0.202 ns again: repair reads
+a net that it has edited without that net's extracted parasitics
+(``EST-0027``), so its own figure was not the routed one.
+
+Fix (commit 0eab5a5). Ahead of repair, each ECO round moves a buffer that
+stands more than 100 um from a weaker driver whose only load it is, on a
+setup-violating path, next to that driver; the buffer then drives the wire.
+The lane's rounds find no such buffer, and its databases come out
+byte-identical. Rerun from the top's first ECO round on the release build
+of cd0056b (development build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - release build of cd0056b
+     - development build, ECO of 0eab5a5
+   * - top, end of the first ECO round (flow, kit's cell views)
+     - -0.206 ns
+     - -0.054 ns
+   * - top, end of the second ECO round (flow, kit's cell views)
+     - -0.202 ns
+     - -0.038 ns
+   * - top sign-off, setup / hold (worst of every mode and corner)
+     - -0.028 / +0.042 ns
+     - +0.145 / +0.042 ns
+   * - flat timing, setup (sign-off's views)
+     - -0.034 ns
+     - +0.138 ns
+
+The development sign-off of the top passed every check that it finished
+except ``lvs``, which found no sign-off of the lane for that build folder,
+because the folder was copied from the release build and the lane's report
+names the release build's paths; the release build of 0eab5a5 runs both.
+
+Cause of the flat gap. Flat timing read the top's own paths about 0.17 ns
+worse than the top's sign-off. Both read the same netlists, derates and
+constraints, and swapping the flow's extraction for the sign-off's changed
+the figure by 0.005 ns. The difference is the cell views: the sign-off
+reads the Liberty that the flow platform ships (``sg13g2_stdcell``
+revision 0.1.3, and the platform's copies of the 256x64 and 512x64 SRAMs),
+and the flow and flat timing read the kit's own files (revision 0.1.4),
+whose cells are about 2% slower at slow. On the release build of cd0056b,
+flat timing of the top's worst path read -0.034 ns on the sign-off's views
+and -0.203 ns on the kit's.
+
+Flat timing now reads the views that the sign-off reads (``CELL_VIEWS``,
+tests/flat_timing/README.md), so that flat and per-level figures agree; the
+flow still repairs against the kit's slower views, which leaves that margin
+in the design. On the kit's views the development build reads flat setup
+-0.038 ns on one endpoint (below), hold +0.024 ns at fast, skew and
+insertion as on the sign-off's.
+
+What is left on the kit's views. The one endpoint is
+``u_xform.read_memory_delay[1]`` to ``u_xform.split_e[22]``. Its path runs
+through 20 ``sg13g2_buf_1`` rebuffers in a row (2.5 ns), which repair on
+global-route parasitics strung there: the top's global-route database holds
+77 rebuffers inside such chains, and the lane's none. The sign-off's views
+meet it.
+
+A trial took the chains out after the global-route repair and repaired
+again without buffering (development build from the top's global route,
+on the release build of cd0056b with the ECO of 0eab5a5). It removed all
+77 chained rebuffers (83 buffers in all): the first repair had ended at
+-0.161 ns with 11 endpoints missing on its own estimate, the removal left
+13, and the repair after it 9 at -0.141 ns. The stage's slack at slow went
+from -0.307 to -0.213 ns, with hold unchanged (+0.05 ns at fast). The trial was
+stopped at detailed routing to leave the machine to the release build, and
+is not in the flow: the release build of 0eab5a5 keeps the chains, and
+that one endpoint on the kit's views stays listed.
+
+Release build of 0eab5a5
+------------------------
+
+One ``make signoff`` from a clean checkout of commit 0eab5a5 reproduced the
+development figures above: the lane's databases byte-identical to those of
+cd0056b, the top's ECO rounds at -0.054 and -0.038 ns on the kit's views,
+and both levels SIGNOFF PASS, with ``--release`` too. Flat timing on the
+sign-off's views passes every mode (setup +0.138 ns at slow, hold
++0.041 ns at fast, skew 0.410 ns, insertion 2.931 ns). Every class of
+this record is closed at both levels; the weaknesses left are in the
+README's Open items (runs/release.rst).

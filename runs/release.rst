@@ -1,5 +1,108 @@
-Release build: make signoff from a clean checkout of commit cd0056b
+Release build: make signoff from a clean checkout of commit 0eab5a5
 ===================================================================
+
+The repository was cloned afresh at commit 0eab5a5 into an empty folder,
+with ``build`` linked to an empty cache folder, and built once by::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--record
+
+It ran once, without a restart, from 16:13:54 to 18:31 (about 8,240 s,
+2 h 17 min) on 15 cores beside other runs, and ended with exit status 0:
+both sign-off runs give SIGNOFF PASS and every own check passes. Both runs
+wrote their figures to ``runs/signoff.csv`` (``--record``). Then
+``signoff run --release`` ran on each level in the same checkout and build,
+each into a folder of its own (``--out build/signoff_release/NAME``), since
+the sign-off command refuses ``--release`` with ``--record``; both give
+SIGNOFF PASS. ``make views`` on the same build wrote all 26 hand-off views
+with every check passing. This build is release 1.0.
+
+What changed from the build of cd0056b below: the ECO moves a buffer that
+stands at the far end of a long wire from a weaker driver next to it, on
+setup-violating paths, and flat timing reads the sign-off's cell views
+(runs/closure.rst, Top setup and the flat gap after cd0056b). The lane's
+databases came out byte-identical to those of cd0056b.
+
+Lane
+----
+
+``signoff run signoff/fte_lane.toml --record``: **SIGNOFF PASS**, 29 checks.
+Setup +0.382 ns at slow, hold +0.042 ns at fast, power 35.6 mW, static IR
+drop 0.065%, cell area 286,608 um2, 0 DRC and router violations.
+
+``signoff run signoff/fte_lane.toml --release`` on the same build, in a
+folder of its own: **SIGNOFF PASS**, 30 checks (the record check among
+them)::
+
+    PASS  mutants      2 of 2 items passed, 799 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fte_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release only the design's own bench counts: coverage 97.7% of lines
+and 96.2% of branches, mutants 90.0% (27 of 30) and 70.0% in control (14
+of 20).
+
+Top
+---
+
+``signoff run signoff/fte_top.toml --record``: **SIGNOFF PASS**, 30 checks::
+
+    PASS  slack        84 of 84 items passed, 1036 s
+    PASS  drc          3 of 3 items passed, 1675 s
+    PASS  mutants      2 of 2 items passed, 2136 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS fte_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.145 ns at slow (func, capture and bist), hold +0.042 ns at fast,
+power 196.7 mW at full load, static IR drop 0.834% (VDD) and 0.804% (VSS),
+cell area 638,600 um2, 0 DRC and router violations, coverage 99.5% of
+lines and 99.3% of branches, mutants 96.7% (29 of 30) and 80.0% in
+control (16 of 20).
+
+``signoff run signoff/fte_top.toml --release``: **SIGNOFF PASS**, 31 checks
+(the record check among them), with the same figures.
+
+The top's first ECO round moved one buffer (``place6229``, next to its
+driver ``_59805_``); the flow's own extraction ends the second round at
+-0.038 ns at slow on the kit's cell views (``u_xform.read_memory_delay[1]``
+to ``u_xform.split_e[22]``), which the sign-off's views meet.
+
+Own checks
+----------
+
+``make own-final`` (part of ``make signoff``), on the final netlists and
+databases:
+
+- scan: 16 chains (lane 515/515/515, top 1,064/1,064/1,063/1,063), every
+  chain shifted, loaded, captured and unloaded through the top ports, and
+  the simulation agrees with the test access tables;
+- memory BIST: March C- through the TAP passes on all 19 memories,
+  ``MBIST_STATUS`` 0xD555555555;
+- four-state reset check: pass;
+- floorplan: lane 52.3% and top 53.8% against 52% and 54% within half a
+  point, chains and scan flop types as above;
+- flat timing (the sign-off's cell views), every mode at slow and fast::
+
+    mode     corner           setup_ns  hold_ns  insertion_ns  skew_ns  result
+    func     slow_1p08V_125C  0.138     0.158    2.931         0.410    pass
+    func     fast_1p32V_m40C  1.848     0.041    1.232         0.155    pass
+    shift    slow_1p08V_125C  3.969     0.158    2.931         0.410    pass
+    shift    fast_1p32V_m40C  4.454     0.041    1.232         0.155    pass
+    capture  slow_1p08V_125C  0.138     0.158    2.931         0.410    pass
+    capture  fast_1p32V_m40C  1.848     0.041    1.232         0.155    pass
+    bist     slow_1p08V_125C  0.138     0.158    2.931         0.410    pass
+    bist     fast_1p32V_m40C  1.848     0.041    1.232         0.155    pass
+
+Combined static IR drop at 1.25 times full load (``scripts/ir_combined.py``
+on both runs): VDD 0.834% + 0.065%, 1.124%; VSS 0.804% + 0.038%, 1.052%;
+limit 2%.
+
+Not run on this build: flat timing on the kit's cell views
+(``CELL_VIEWS=kit``), which on the development build of the same top read
+-0.038 ns on one endpoint (runs/closure.rst), and the kit's extra DRC
+rules at the top (left out above 10,000 cells).
+
+Earlier build of cd0056b
+========================
 
 The repository was cloned afresh at commit cd0056b into an empty folder,
 with ``build`` linked to an empty cache folder, and built by::

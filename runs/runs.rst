@@ -200,3 +200,39 @@ area after the stage, macros aside.
      - 0
      - 0
      - 638,610
+   * - top far-buffer ECO, development build on the release build of cd0056b, from the first ECO round (runs/closure.rst)
+     - fte_top, 6ca170f, flow 0eab5a5
+     - two ECO rounds, GDS, sign-off of slack and the rest (lvs read a copied folder; drc, mutants, levels stopped)
+     - +0.145
+     - 0
+     - +0.042
+     - 0
+     -
+     -
+   * - groute chain trial, development build from the top's global route (runs/closure.rst)
+     - fte_top, 6ca170f, flow 0eab5a5 with chain removal after global-route repair
+     - global route (stopped at detailed routing)
+     - -0.213 (groute)
+     -
+     - +0.05 (fast)
+     - 0
+     -
+     -
+   * - release build (lane) of 0eab5a5, release 1.0, one ``make signoff`` from a clean checkout and ``--release`` (runs/release.rst)
+     - fte_lane, c589d5d, flow 0eab5a5
+     - routed, GDS, two ECO rounds, SIGNOFF PASS (29), ``--release`` SIGNOFF PASS (30)
+     - +0.382
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 286,608
+   * - release build (top) of 0eab5a5, release 1.0, one ``make signoff`` from a clean checkout and ``--release`` (runs/release.rst)
+     - fte_top, 6ca170f, flow 0eab5a5
+     - routed, GDS, two ECO rounds, SIGNOFF PASS (30), ``--release`` SIGNOFF PASS (31)
+     - +0.145
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 638,600

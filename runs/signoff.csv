@@ -20,16 +20,16 @@ fte_top,bench_cycles_per_column,1836
 fte_top,bench_cycles_per_column_half_rate,1836
 fte_top,bench_full_load_end_ns,1.30469e+06
 fte_top,bench_full_load_start_ns,1.20454e+06
-fte_top,cell_area_um2,638613
+fte_top,cell_area_um2,638600
 fte_top,core_area_um2,5.64701e+06
 fte_top,die_area_um2,5.68699e+06
 fte_top,excepted_endpoints,17061
 fte_top,exceptions,21
-fte_top,hold_slack_ns,0.042016
+fte_top,hold_slack_ns,0.042012
 fte_top,max_delays_ns,98.333
 fte_top,period_ns,8.333
-fte_top,power_mw,196.733
-fte_top,setup_slack_ns,-0.0284
+fte_top,power_mw,196.734
+fte_top,setup_slack_ns,0.145023
 fte_top,synth_cells,38151
 fte_top,timed_endpoints,54684
-fte_top,wire_length_um,2.98539e+06
+fte_top,wire_length_um,2.98527e+06

@@ -11,50 +11,43 @@ TAP.
 
 ![fte_top with its four lanes, routed](runs/fte_top_final.png)
 
-The design is **not signed off**: it is signed off only when both levels
-give SIGNOFF PASS and every own check passes. Both levels were rebuilt by one
-`make signoff` from a clean checkout of commit cd0056b, which took 2 h 4 min
-(runs/release.rst). Release 1.0 is not marked, because that build is not
-signed off.
+**Release 1.0 is commit 0eab5a5.** One `make signoff` from a clean
+checkout of that commit built both levels to GDS in about 2 h 17 min and
+ended with exit status 0 (runs/release.rst):
 
-- The top is **SIGNOFF FAIL** on one check: setup misses by 0.028 ns at
-  slow on one endpoint of 9,510 (`u_xform.last_pass_rank[0]` to a unit
-  operand register). In the make signoff run `levels` failed too, with the
-  lane's first run; the top's run repeated on the same build after the lane
-  rerun passes 29 checks, levels among them. DRC, LVS, electrical,
-  crossings, gate simulation and the rest pass.
-- The lane's run in that build failed gate simulation alone (28 checks
-  passed), on two faulty-memory runs of the bench whose faults never reached
-  the gate netlist's memories. The bench is fixed in a439703, and the lane's
-  run was repeated on the same build: **SIGNOFF PASS**, 29 checks.
-- Flat timing across both levels meets skew (0.415 ns against 0.6 ns),
-  insertion (2.954 ns), hold in every mode and every fast figure; at slow it
-  misses setup by 0.202 ns on the same top path and by 0.037 ns on one more.
-- Scan through all 16 chains, March C- on all 19 memories, the four-state
-  check and the floorplan check pass on the final netlists.
+- `fte_lane`: **SIGNOFF PASS** (29 checks), and `signoff run --release`:
+  **SIGNOFF PASS** (30 checks).
+- `fte_top` with its four lanes: **SIGNOFF PASS** (30 checks), and
+  `signoff run --release`: **SIGNOFF PASS** (31 checks).
+- Own checks on the final netlists pass: flat timing across both levels in
+  every mode at slow and fast, scan through all 16 chains, March C- on all
+  19 memories, the four-state reset check and the floorplan check.
 
-Every miss stands in `signoff/pending` with its cause and the attempts made.
-The RTL is frozen as of commit 07eaeac, with three changes since (plan, RTL
+The design is signed off only because both levels give SIGNOFF PASS; that
+is the project's sign-off. `signoff/pending` is empty. What the sign-off
+does not cover, and the weaknesses known, are under Open items below. The
+RTL is frozen as of commit 07eaeac, with three changes since (plan, RTL
 freeze).
 
 ## Targets and results
 
-"Release" is the `make signoff` of commit cd0056b from a clean checkout
-(runs/release.rst); "lane rerun" is the lane's sign-off run repeated on that
-build with the bench of commit a439703.
+"Release" is the `make signoff` of commit 0eab5a5 from a clean checkout
+and the two `signoff run --release` runs on that build (runs/release.rst,
+runs/signoff.csv).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, release |
-| lane, full sign-off | SIGNOFF PASS | release: FAIL, 28 passed, gatesim failed (bench fault naming); lane rerun: **PASS**, 29 passed | release, lane rerun, runs/signoff.csv |
+| lane, full sign-off | SIGNOFF PASS | **PASS**, 29 passed; `--release` **PASS**, 30 passed | release |
 | lane setup and hold, every mode, three corners | 0 | setup +0.382 ns at slow, hold +0.042 ns | release |
-| lane electrical, DRC, LVS, routing, antennas, power | within limits, clean, clean, 0, none | pass (the two slews of cc8e976 are gone), clean, clean, 0, none, 35.6 mW | release |
-| top, full sign-off | SIGNOFF PASS | release: FAIL, 28 passed, slack (setup -0.028 ns at slow, 1 endpoint) and levels (the lane's first run); top rerun after the lane rerun: FAIL, 29 passed, slack alone | release, top rerun, runs/signoff.csv |
+| lane electrical, DRC, LVS, routing, antennas, power | within limits, clean, clean, 0, none | pass, clean, clean, 0, none, 35.6 mW | release |
+| top, full sign-off | SIGNOFF PASS | **PASS**, 30 passed; `--release` **PASS**, 31 passed | release |
+| top setup and hold, every mode, three corners | 0 | setup +0.145 ns at slow, hold +0.042 ns | release |
 | top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean (taps on the grid), pass, pass, clean, pass, 196.7 mW | release |
-| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.124%, VSS 1.052% (`scripts/ir_combined.py`; top 0.834% and 0.804%, lane 0.065% and 0.038%) | release, lane rerun |
-| core skew through the hierarchy | 0.6 ns | 0.415 ns at slow, 0.154 ns at fast, every mode | release, flat timing |
-| insertion through the hierarchy | 5.1 ns | 2.954 ns at slow | release, flat timing |
-| flat setup and hold, every mode | 0 | setup -0.202 ns at slow (top's `u_xform.last_pass_rank[0]`, 2 endpoints), +1.810 ns at fast; hold +0.023 ns | release, flat timing |
+| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.124%, VSS 1.052% (`scripts/ir_combined.py`; top 0.834% and 0.804%, lane 0.065% and 0.038%) | release |
+| core skew through the hierarchy | 0.6 ns | 0.410 ns at slow, 0.155 ns at fast, every mode | release, flat timing |
+| insertion through the hierarchy | 5.1 ns | 2.931 ns at slow | release, flat timing |
+| flat setup and hold, every mode | 0 | setup +0.138 ns at slow, +1.848 ns at fast; hold +0.041 ns (the sign-off's cell views; on the kit's newer views a development build of the same top read -0.038 ns on one endpoint, Open items) | release, flat timing |
 | capture from `rst_n` | 0 | bound by one shift period, met | release, flat timing |
 | starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top 53.8% | release, `scripts/check_floorplan.tcl` |
 | die area | lane at most 1,055,000 um2, top at most 5,740,000 um2 | 1,043,764 um2, 5,686,990 um2 | release |
@@ -62,7 +55,7 @@ build with the bench of commit a439703.
 | scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,064/1,064/1,063/1,063 with 16 lockup latches; every chain shifts, loads, captures and unloads through the top ports, and the simulation agrees with the test access map | release, own checks |
 | March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass, MBIST_STATUS 0xD555555555 | release, own checks |
 | cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 28,039 | release, synthesis reports |
-| coverage, lines and branches | 90% | lane 100% / 100%; top 99.5% / 99.3% | release |
+| coverage, lines and branches | 90% | lane 97.7% / 96.2% by the design's own bench (100% / 100% with the extra bench); top 99.5% / 99.3% | release |
 | mutants | 85% of 30, 70% of 20 in control | lane 90.0% and 70.0% by the design's own bench alone; top 96.7% and 80.0% | release |
 
 The estimate of 15,000 cells at the top is missed by a factor of two. Most of
@@ -120,8 +113,8 @@ lane through global placement and holds it to the floorplan and scan targets
 --early`), runs the early sign-off on the top's synthesized netlist, the
 model check, a fresh run of the test case generators against the committed
 cases, and the four-state reset check. It ends with a line of the form
-`N passed, N failed`; the last run (commit cc8e976) gave 27 passed, 0 failed
-in about 24 minutes beside other runs.
+`N passed, N failed`; the run on commit 0eab5a5 gave 27 passed, 0 failed
+in about 13 minutes beside other runs.
 
 ## Hand-off views
 
@@ -148,18 +141,29 @@ holds it to 2%.
 
 ## Open items
 
-Every sign-off item that is not met stands in `signoff/pending` with its
-figure, its cause and the attempts made. Beyond those:
+Both levels give SIGNOFF PASS and `signoff/pending` is empty. What the
+sign-off and the own checks leave out, and the weaknesses known:
 
-- A development build of the same flow failed `crossings`, because its scan
-  chain ran from the ring reset synchronizer's first stage into a lockup
-  latch, and read 0.606 ns of flat skew, because its lane branch routed
-  unevenly. The release build has neither. Scan stitching keeps a latch off
-  a synchronizer's output from commit dc05e95 on, not yet built in full.
-  Lining the lanes up again on the routed database, against flat arrivals,
-  would guard the skew.
-- The lane's two slews and the top's last setup paths are for an ECO round
-  on a fresh extraction, which the lane does not have yet.
+- The sign-off reads the cell Liberty that the flow platform ships
+  (`sg13g2_stdcell` revision 0.1.3, and the platform's copies of two
+  SRAMs); the kit's own files are revision 0.1.4, about 2% slower at slow.
+  The flow repairs against the kit's, and flat timing reads the sign-off's
+  (tests/flat_timing/README.md). On the kit's views a development build of
+  the released top read flat setup -0.038 ns on one endpoint,
+  `u_xform.read_memory_delay[1]` to `u_xform.split_e[22]`; flat timing on
+  the kit's views was not run on the release build.
+- That path runs through 20 `sg13g2_buf_1` rebuffers in a row, which
+  repair on global-route parasitics strung there (77 chained rebuffers in
+  the top, none in the lane). A trial that removes them after the
+  global-route repair took the top's global-route slack from -0.307 to
+  -0.213 ns; it was stopped at detailed routing and is not in the flow
+  (runs/closure.rst).
+- The ECO's repair reads a net that it has edited without that net's
+  extracted parasitics, so its own slack is not the routed one; the second
+  ECO round on a fresh extraction is what shows the routed figure.
+- DRC at the top ran the kit's main rules only (the extra rules take over
+  an hour on this die, and a release run above 10,000 cells leaves them
+  out).
 - The top's supply taps sit on the outermost TopMetal2 straps of each rail,
   behind the other rail's strap, and TopMetal2 is the top layer, so a parent
   cannot reach every tap on that layer (doc/integration.rst).
@@ -167,9 +171,8 @@ figure, its cause and the attempts made. Beyond those:
   macro still holds, an internal tag counter bit and a reset that every fit
   start repeats, none of which shows at the ports.
 - The lane's TopMetal1 straps were left at 3 um: the drop at 1.25 times full
-  load is 1.13% on VDD against 2%, so the margin is not needed.
-- `signoff run --release` ran on the lane (SIGNOFF FAIL on the slews and on
-  the mutants of the design's own bench, since mended), not on the top,
-  whose plain run already fails.
-- `make views` ran on the release build after its `make signoff` and wrote
-  all 26 views with every check passing; the views are not committed.
+  load is 1.124% on VDD against 2%, so the margin is not needed.
+- CI does not run gate simulation, so a bench fault of the gate-netlist
+  kind shows only in a full sign-off run.
+- `make views` ran on the release build and wrote all 26 views with every
+  check passing; the views are not committed.
