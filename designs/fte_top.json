@@ -81,6 +81,7 @@
       "+test=reset_minimum +seed=1",
       "+test=reset_minimum +seed=2",
       "+test=reset_crossing",
+      "+test=ring_reset_run",
       "+test=tap",
       "+test=errors",
       "+test=mbist_fault +fault_memory=1 +sram_fault=g_memory[0]. +sram_fault_bit=40",

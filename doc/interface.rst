@@ -342,6 +342,15 @@ with ``ring_in_valid`` high. A flit sequence addressed to this node that
 breaks off before four flits is dropped. Other sequences, broken or whole,
 are forwarded as they arrive.
 
+``ring_rst_n`` is released through a two-flop synchronizer, so the node
+leaves reset on the second ``ring_clk`` edge after ``ring_rst_n`` rises. It
+then takes and forwards no flit until it has seen an edge with
+``ring_in_valid`` low, because it cannot tell where the packets of a run that
+was under way at the release begin. Flits before that idle cycle are dropped,
+so a request can start on the fourth edge after ``ring_rst_n`` rises at the
+earliest. In test mode the synchronizer is bypassed and the node leaves reset
+as ``ring_rst_n`` rises.
+
 .. list-table:: Packet
    :header-rows: 1
 

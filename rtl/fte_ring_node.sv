@@ -1,6 +1,7 @@
 // Register ring node and its bridge into the core clock domain.
 // On ring_clk the node passes foreign packets and all responses on one cycle
-// later, takes four-flit requests that carry NODE_ID, and answers each with
+// later, drops the flits that arrive after its reset before the first idle
+// cycle, takes four-flit requests that carry NODE_ID, and answers each with
 // one response that it inserts only between forwarded packets. An access
 // crosses to clk through a four-phase request and acknowledge handshake over
 // registers that hold address, data and read result without reset.
@@ -43,6 +44,8 @@ module fte_ring_node #(
     CORE_ACK
   } core_state_t;
 
+  logic        in_framed;
+  logic        flit_valid;
   logic        in_open;
   logic [1:0]  in_next;
   logic        in_forward;
@@ -100,11 +103,23 @@ module fte_ring_node #(
   logic [31:0] core_reply_data;
 
   // Incoming flits
+  // A run of flits that was under way when the ring reset ended has no known
+  // packet boundary. Until the node has seen a cycle with ring_in_valid low,
+  // it neither takes nor forwards a flit.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      in_framed <= 1'b0;
+    end else if (!ring_in_valid) begin
+      in_framed <= 1'b1;
+    end
+  end
+
+  assign flit_valid = ring_in_valid && in_framed;
   assign flit_index = in_open ? in_next : 2'd0;
   assign head_request = (ring_in_data[15:8] == NODE_ID)
                       && ((ring_in_data[7:6] == KIND_WRITE) || (ring_in_data[7:6] == KIND_READ));
-  assign forward_now = ring_in_valid && ((flit_index == 2'd0) ? !head_request : in_forward);
-  assign take_flit = ring_in_valid && !forward_now;
+  assign forward_now = flit_valid && ((flit_index == 2'd0) ? !head_request : in_forward);
+  assign take_flit = flit_valid && !forward_now;
   assign request_complete = take_flit && (flit_index == 2'd3);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -113,11 +128,11 @@ module fte_ring_node #(
       in_next <= 2'd0;
       in_forward <= 1'b0;
     end else begin
-      in_open <= ring_in_valid && (flit_index != 2'd3);
-      if (ring_in_valid) begin
+      in_open <= flit_valid && (flit_index != 2'd3);
+      if (flit_valid) begin
         in_next <= flit_index + 2'd1;
       end
-      if (ring_in_valid && (flit_index == 2'd0)) begin
+      if (flit_valid && (flit_index == 2'd0)) begin
         in_forward <= !head_request;
       end
     end

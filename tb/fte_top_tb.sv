@@ -1261,13 +1261,16 @@ module fte_top_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic pulse_ring_reset(input int cycles);
+  // With keep_traffic the flits still queued run on through the reset
+  task automatic pulse_ring_reset(input int cycles, input bit keep_traffic = 1'b0);
     @(negedge ring_clk);
     #(RING_PERIOD_NS / 4.0);
     ring_rst_n = 1'b0;
     repeat (cycles) @(posedge ring_clk);
     @(negedge ring_clk);
-    ring_tx.delete();
+    if (!keep_traffic) begin
+      ring_tx.delete();
+    end
     #(RING_PERIOD_NS / 4.0);
     ring_rst_n = 1'b1;
   endtask
@@ -1978,11 +1981,144 @@ module fte_top_tb;
     end
   endtask
 
+  // A run of back-to-back packets of node 0x11 with a ring reset in it.
+  // Flits 1 to 3 of each packet and flit 0 of the next read as a write of
+  // SCALE to this node, so a node that frames the run at the release takes
+  // it. The fall and length of the reset sweep the release over all four
+  // flits of a packet.
+  task automatic test_ring_reset_run();
+    int released [4];
+    int phase;
+
+    write_reg(ADDR_SCALE, 32'h0000_5A3C);
+    foreach (released[p]) begin
+      released[p] = 0;
+    end
+
+    for (int fall = 6; fall < 10; fall++) begin
+      for (int low = RING_RESET_CYCLES; low < RING_RESET_CYCLES + 4; low++) begin
+        ring_reset_run(fall, low, phase);
+        released[phase]++;
+      end
+    end
+
+    $display("releases at packet flits 0 to 3: %0d %0d %0d %0d", released[0], released[1], released[2],
+             released[3]);
+    foreach (released[p]) begin
+      if (released[p] == 0) begin
+        fail($sformatf("the sweep never released the ring reset at flit %0d of a packet", p));
+      end
+    end
+  endtask
+
+  localparam int RUN_PACKETS = 40;
+
+  // ring_rst_n falls while flit fall of the run is driven and stays low for
+  // low cycles; phase is the flit of a packet that the node meets first
+  task automatic ring_reset_run(input int fall, input int low, output int phase);
+    packet_t expected;
+    flit_t   flit;
+    int      first_tag;
+    int      remaining;
+    string   release_point;
+
+    step($sformatf("run of %0d packets for node 11, ring reset at flit %0d for %0d cycles", RUN_PACKETS, fall,
+                   low));
+    wait (ring_tx.size() == 0);
+    repeat (8) @(negedge ring_clk);
+
+    // run, one idle cycle, one more packet
+    @(posedge ring_clk);
+    first_tag = forward_tag + 1;
+    for (int p = 0; p < RUN_PACKETS; p++) begin
+      forward_tag++;
+      expected.flits = '{16'h1180, 16'h2180, ADDR_SCALE, 16'h4A00 + 16'(p)};
+      expected.cycle = 0;
+      expected.tag = forward_tag;
+      expected.length = 4;
+      ring_forwards.push_back(expected);
+      for (int i = 0; i < 4; i++) begin
+        flit.valid = 1'b1;
+        flit.data = expected.flits[i];
+        flit.tag = (i == 0) ? forward_tag : 0;
+        ring_tx.push_back(flit);
+      end
+    end
+    ring_gap(1);
+    send_foreign(8'h11, 2'b10);
+
+    // reset in mid-run
+    repeat (fall) @(negedge ring_clk);
+    pulse_ring_reset(low, 1'b1);
+
+    // Drop the expectations of the run once the reset is in. The packets
+    // that the output finished before the fall have been checked already,
+    // and the rest need not come out.
+    remaining = 0;
+    for (int i = ring_forwards.size() - 1; i >= 0; i--) begin
+      if (ring_forwards[i].tag >= first_tag && ring_forwards[i].tag < first_tag + RUN_PACKETS) begin
+        ring_forwards.delete(i);
+        remaining++;
+      end
+    end
+    if (RUN_PACKETS - remaining != fall / 4) begin
+      fail($sformatf("%0d packets of the run forwarded before the ring reset at flit %0d, expected %0d",
+                     RUN_PACKETS - remaining, fall, fall / 4));
+    end
+
+    // silent output up to the first idle cycle
+    phase = -1;
+    for (int k = fall + low + 1; k <= 4 * RUN_PACKETS + 1; k++) begin
+      @(negedge ring_clk);
+      if (phase < 0 && !ring_in_reset()) begin
+        phase = k % 4;
+      end
+      if (ring_out_valid === 1'b1) begin
+        release_point = $sformatf("a ring reset released at flit %0d of a packet (fall at %0d, %0d cycles low)",
+                                  phase, fall, low);
+        if (ring_out_data[15:8] == NODE_ID && ring_out_data[7:6] == 2'b11) begin
+          fail($sformatf("response %h to no request after %s", ring_out_data, release_point));
+        end
+        fail($sformatf("flit %h forwarded after %s", ring_out_data, release_point));
+      end
+    end
+    if (phase < 0) begin
+      fail("ring node still in reset at the end of the run");
+    end
+
+    // the packet after the idle cycle
+    wait (ring_tx.size() == 0);
+    repeat (20) @(negedge ring_clk);
+    if (ring_forwards.size() != 0) begin
+      fail("packet after the idle cycle not forwarded");
+    end
+    if (ring_responses.size() != 0) begin
+      fail($sformatf("response %h %h %h %h to no request", ring_responses[0].flits[0], ring_responses[0].flits[1],
+                     ring_responses[0].flits[2], ring_responses[0].flits[3]));
+    end
+    for (int tag = first_tag; tag < first_tag + RUN_PACKETS; tag++) begin
+      if (forward_cycles.exists(tag)) begin
+        forward_cycles.delete(tag);
+      end
+    end
+
+    // recipe unchanged, one response to each read
+    expect_reg(ADDR_SCALE, reg_scale);
+    expect_reg(ADDR_BIN_RANGE, reg_bin_range);
+    expect_reg(ADDR_TOLERANCE, reg_tolerance);
+    expect_reg(ADDR_MAX_ITER, reg_max_iter);
+    repeat (20) @(negedge ring_clk);
+    if (ring_responses.size() != 0) begin
+      fail("more than one response to a read after the ring reset");
+    end
+  endtask
+
   // The ring node runs on clk while test_mode is set. With ring_clk
   // stopped, a packet driven on clk edges comes out one clk cycle later
-  // only in test mode. With reset_first, ring_rst_n is released in the
-  // cycle before the packet, which the node takes only with its reset
-  // synchronizer bypassed.
+  // only in test mode. With reset_first, ring_rst_n is released two cycles
+  // before the packet, with ring_in_valid low in between, and the node takes
+  // the packet only with its reset synchronizer bypassed. The idle cycle is
+  // needed because a node out of reset forwards nothing before one.
   task automatic forward_on_clk(input bit expected_forward, input bit reset_first = 1'b0);
     logic [15:0] flits [4];
     int          seen;
@@ -1997,6 +2133,8 @@ module fte_top_tb;
       ring_rst_n = 1'b0;
       @(negedge clk);
       ring_rst_n = 1'b1;
+      ring_in_valid = 1'b0;
+      @(negedge clk);
     end
     for (int c = 0; c < 10; c++) begin
       ring_in_valid = (c < 4);
@@ -2525,7 +2663,8 @@ module fte_top_tb;
     finished = 1'b0;
     #(0.002);
     case (test_name)
-      "workload", "registers", "resets", "reset_minimum", "reset_crossing", "tap", "errors", "mbist_fault": ;
+      "workload", "registers", "resets", "reset_minimum", "reset_crossing", "ring_reset_run", "tap", "errors",
+          "mbist_fault": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2566,6 +2705,14 @@ module fte_top_tb;
     wait (started);
     if (test_name == "reset_crossing") begin
       test_reset_crossing();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ring_reset_run") begin
+      test_ring_reset_run();
       finished = 1'b1;
     end
   end
