@@ -535,8 +535,9 @@ for the lengths above. ``trst_n`` must be asserted at power-up, because the
 TAP's controller and instruction register power up at random and no other
 reset clears them. The resets may then be released in any order. A ring
 access that arrives while the core is still in reset is answered
-``RESET``, and the spectrum port can take a sample in the first cycle after
-``rst_n`` ends.
+``RESET``. After ``rst_n``, ``CTRL.RUN`` is 0, so the spectrum port stays
+closed until software sets ``RUN``. A ring access in the first cycle after
+``rst_n`` ends is served normally.
 
 Test modes
 ----------

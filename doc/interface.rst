@@ -150,6 +150,8 @@ column:
 * If sample 511 arrives without ``spec_last``, the column is processed with
   its 512 samples and carries the flag ``LONG``. The following samples are
   taken and dropped, up to and including the next one marked ``spec_last``.
+  While the rest is dropped the port stays open whatever ``RUN`` is, and
+  ``IDLE`` can be 1. ``rst_n`` ends the drop.
 
 After ``rst_n`` the first sample taken starts a new column. A reset in the
 middle of a column therefore gives one short column, flagged ``SHORT``, after
@@ -236,12 +238,12 @@ Bits not listed read as zero and are ignored on write.
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - bit 0 ``IDLE``, bit 1 ``RUN``, bit 2 ``BIST``, bits 7:4 lane busy, bits 11:8 columns in flight
+     - bit 0 ``IDLE``, bit 1 ``RUN``, bit 2 ``BIST``, bits 7:4 lane busy, bits 11:8 columns in flight. ``BIST`` is 1 from the start of a BIST run until its request ends, also after the run has finished. A column counts as in flight from its first sample until its result is released
    * - 0x0003
      - ``COUNT``
      - RO
      - 0
-     - bits 15:0 columns taken, bits 31:16 results released, both modulo 65536
+     - bits 15:0 columns taken, bits 31:16 results released, both modulo 65536. A column counts as taken from its first sample
    * - 0x0008
      - ``BIN_RANGE``
      - recipe
@@ -285,8 +287,8 @@ Bits not listed read as zero and are ignored on write.
 
 ``IDLE`` is 1 when no column is anywhere in the engine: none is being taken
 at the spectrum port, resampled, transformed, searched, fitted or held for
-the result port, and no memory BIST runs. With ``IDLE`` at 1 and no table
-access, no memory is enabled.
+the result port, and no memory BIST runs. ``IDLE`` is 0 while ``BIST`` is
+1. With ``IDLE`` at 1 and no table access, no memory is enabled.
 
 Access rules:
 
@@ -321,10 +323,10 @@ Table formats
      - field
    * - resampler, 512 x 32
      - 15:0, 24:16, 31:25
-     - ``FRAC`` (unsigned, 1/65536), ``INDEX`` (0 to 511), ignored
+     - ``FRAC`` (unsigned, 1/65536), ``INDEX`` (0 to 511), ignored by the arithmetic, stored and read back
    * - model, 512 x 64
      - 15:0, 31:16, 47:32, 63:48
-     - ``SLOPE`` (signed), ``OFFSET`` (phase, 1/65536 turn), ``AMP`` (signed), ignored
+     - ``SLOPE`` (signed), ``OFFSET`` (phase, 1/65536 turn), ``AMP`` (signed), ignored by the arithmetic, stored and read back
    * - trig, 256 x 32
      - 15:0, 31:16
      - ``COS`` (signed), ``DSIN`` (signed)
@@ -502,8 +504,9 @@ Configuration. The top sends at most one request at a time and waits for
 ``cfg_done`` from every lane it addressed. ``cfg_addr`` bit 11 selects the
 model table (entry in bits 9:1, half in bit 0, as in the register map), bits
 11:10 = 01 the trig table (entry in bits 7:0) and bits 11:10 = 00 the lane
-registers: 0 ``TOLERANCE``, 1 ``MAX_ITER``, 2 lane status (bit 0 idle, bits
-2:1 buffers holding a column, read only). ``cfg_done`` follows a request
+registers: 0 ``TOLERANCE`` (reset 1), 1 ``MAX_ITER`` (reset 16), 2 lane
+status (read only, bit 0 idle, bit 1 buffer 0 and bit 2 buffer 1 holding a
+column, from its first sample until the buffer is freed). ``cfg_done`` follows a request
 within eight cycles. The top sends table requests only while the engine is
 idle.
 
@@ -542,7 +545,7 @@ select ``BYPASS``.
    * - 0101
      - ``MBIST_CTRL``
      - 1 bit, captures the current request
-     - Update-DR with 1 requests memory BIST, with 0 ends it
+     - Update-DR with 1 requests memory BIST, with 0 ends it. A 1 while the request stands changes nothing. A new run needs the request ended first
    * - 0110
      - ``MBIST_STATUS``
      - 40 bits
@@ -604,8 +607,9 @@ Resets
 ``rst_n`` is synchronized in assertion as well as release, so the core
 enters reset on a clock edge and no memory pin changes near an edge. During
 reset and until the first cycle after it ends, ``spec_ready`` and
-``res_valid`` are low. In the first cycle after the reset ends the spectrum
-port may already take a sample, and a ring access is served normally.
+``res_valid`` are low. After ``rst_n``, ``CTRL.RUN`` is 0, so the spectrum
+port stays closed until software sets ``RUN``. A ring access in the first
+cycle after ``rst_n`` ends is served normally.
 
 An access under way at the ring bridge meets a reset as follows:
 

@@ -205,8 +205,9 @@ n, and the flags of the lane and of the top.
 The hardware makes no assumption about the tables' contents. A recipe for a
 real film stack holds, for each sample, the phase slope and offset of the top
 film's fringe and its amplitude, and the trig table holds
-``COS`` = round(32767 cos(2 pi t / 256)) and
-``DSIN`` = round(-25736 sin(2 pi t / 256)). The factor 25736 = 2 pi 2^12 makes
+``COS`` = round(32767 cos(2 pi (t + 0.5) / 256)) and
+``DSIN`` = round(-25736 sin(2 pi (t + 0.5) / 256)), the values at the middle
+of each step, because the lookup truncates theta. The factor 25736 = 2 pi 2^12 makes
 J the derivative of the model with respect to d in units that give the
 Gauss-Newton step directly: with theta in 1/65536 turn and d in 1/256 units,
 dm/dd = -``AMP`` sin(theta) ``SLOPE`` 2 pi / 2^24. J is then 256 dm/dd, so
