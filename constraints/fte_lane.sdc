@@ -28,7 +28,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Hold scan_en and test_mode at their values for this mode. Both come
-# from the top without a register and are static while a mode lasts.
+# from the top without a register. test_mode is static while a mode lasts,
+# and so is scan_en, except in capture, where it falls after the last shift
+# edge and rises again after the last capture edge.
 switch $mode {
   func -
   bist {
@@ -40,7 +42,6 @@ switch $mode {
     set_case_analysis 1 [get_ports test_mode]
   }
   capture {
-    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
   }
 }
@@ -67,11 +68,25 @@ set_output_delay {*}$outside -min -0.15 $slice_outputs
 
 # scan, 40% of the clock
 set scan_budget [expr {0.4 * $core_period}]
-set scan_inputs [get_ports {scan_en scan_in* test_mode}]
-set_input_delay {*}$outside -max $scan_budget $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in* test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in* test_mode}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# In capture the tester moves scan_en up to 16 ns after the last shift edge
+# (40% of the 40 ns shift period) and gives the launch pulse three clk
+# periods after that edge, and the same holds around the last capture
+# edge. Of the 25 ns, the top's scan_en tree is given 4 ns ahead of the
+# lane's port. The paths to every scan enable are bound by three periods,
+# and the hold is checked at the edge that scan_en follows.
+if {$mode eq "capture"} {
+  set scan_enable_settle 3
+  set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
+  set_multicycle_path -setup $scan_enable_settle -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$scan_enable_settle - 1}] -from [get_ports scan_en]
+} else {
+  set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+}
 
 # rst_n
 # Bound rst_n to one core period and drop its hold check, because it is a

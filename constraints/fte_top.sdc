@@ -57,8 +57,11 @@ switch $mode {
 }
 
 # Hold scan_en at its value for this mode. The tester keeps it static
-# while a mode lasts.
-set_case_analysis $scan_enable [get_ports scan_en]
+# while shift, func and bist last. In capture it is free, because it falls
+# after the last shift edge and rises again after the last capture edge.
+if {$mode ne "capture"} {
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # Hold test_mode at the output of the TAP flop that keeps it, because it
 # is no port. The flop is found as the only register behind the lanes'
@@ -148,10 +151,28 @@ set_output_delay {*}$tap_outside -min 0.0 [get_ports {tdo tdo_en}]
 
 # scan, 40% of clk
 set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+
+# In capture the tester moves scan_en with its shift timing, up to 40% of
+# the 40 ns shift period after the last shift edge, and gives the launch
+# pulse three clk periods (25 ns) after that edge. Leaving capture, it
+# raises scan_en within the same 16 ns after the last capture edge and
+# shifts again no sooner than 25 ns after it. Its paths to every scan
+# enable are therefore bound by three periods, and its hold is checked at
+# the edge it follows. The scan testbench asserts this settle time at
+# every change of scan_en.
+if {$mode eq "capture"} {
+  set shift_period 40.0
+  set scan_enable_settle 3
+  set_input_delay {*}$core_outside -max [expr {0.4 * $shift_period}] [get_ports scan_en]
+  set_multicycle_path -setup $scan_enable_settle -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$scan_enable_settle - 1}] -from [get_ports scan_en]
+} else {
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+}
 
 # resets
 # Bound rst_n to one core period and drop its hold check, because it is a

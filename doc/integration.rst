@@ -459,12 +459,18 @@ with an ``sg13g2_buf_4`` driving every input and 10 fF on every port.
      - 20.0 ns
      - 20.0 ns
      - 20.0 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - 40% of ``clk``
      - 3.333 ns
      - 16.0 ns
      - 3.333 ns
      - 3.333 ns
+   * - ``scan_en``
+     - held, except in ``capture``
+     - held at 0
+     - held at 1
+     - 16.0 ns (40% of the shift period), bound by three ``clk`` periods
+     - held at 0
 
 The spectrum port is the tight one. With 65% of the period outside, the
 block keeps 2.917 ns for its port register and for ``spec_ready``, which
@@ -487,8 +493,22 @@ capture edge. Their paths into the ring flops are therefore bound by one
 ring period (40 ns) in that mode. In ``capture`` the tester also changes
 ``rst_n`` only on shift edges and holds it through every capture cycle, so
 its paths, which run past the bypassed synchronizer to every flop of both
-levels, are bound by one shift period (40 ns) in that mode. The resets have
-no hold check and are bound as follows:
+levels, are bound by one shift period (40 ns) in that mode.
+
+``scan_en`` is the one test input that moves at speed, at the change from
+shift into capture and back. The tester moves it with its shift timing,
+within 16 ns after the last shift edge, and gives the launch pulse no sooner
+than three ``clk`` periods (25 ns) after that edge. It raises ``scan_en``
+again within 16 ns after the last capture edge, and the first shift edge of
+the unload comes no sooner than 25 ns after that edge. In ``capture`` its
+paths to the scan enable of every flop and SRAM clock gate are therefore
+bound by three ``clk`` periods, which leaves the block about 9 ns for its
+``scan_en`` tree, and their hold is checked at the edge that ``scan_en``
+follows. The lane takes a 20 ns input delay on ``scan_en`` in ``capture``,
+which gives the top's ``scan_en`` tree 4 ns ahead of the lane's port. In
+the other modes ``scan_en`` is held by case analysis.
+
+The resets have no hold check and are bound as follows:
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +563,10 @@ Test modes
 ----------
 
 ``scan_en`` comes from the chip and ``test_mode`` from the block's own TAP.
-Both are held static for the whole of a mode.
+``test_mode`` is held static for the whole of a mode. ``scan_en`` is static
+in ``func``, ``shift`` and ``bist``, and in ``capture`` it moves between the
+last shift edge and the launch pulse, and again after the last capture edge
+(`Port timing`_).
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +587,7 @@ Both are held static for the whole of a mode.
      - 25 MHz
      - held low
    * - ``capture``
-     - 0
+     - falls after the last shift edge, rises after the last capture edge
      - 1
      - 120 MHz
      - held low
@@ -615,6 +638,6 @@ What the sign-off leaves out:
 - The combined static drop is the sum of two separate runs, and the lane's
   share is that of one lane instance under the workload, taken to hold for
   the other three.
-- The timing views cover the functional mode only. The chip must take
-  timing in the test modes from the SDC files with the netlist and
-  parasitics.
+- The timing views cover the functional mode, with ``scan_en`` left free so
+  that they carry its checks. The chip must take timing in the test modes
+  from the SDC files with the netlist and parasitics.

@@ -195,9 +195,18 @@ flop.
 For a capture, ``scan_en`` falls after the last shift edge, and the capture
 pulses come at the functional period of 8.333 ns (one pulse for a plain
 capture, a launch pulse and a capture pulse for an at-speed test). ``scan_en``
-rises again before the first shift edge of the unload. From the last shift
-edge until after the last capture edge the tester must hold the following
-inputs still:
+rises again before the first shift edge of the unload. The ``scan_en`` tree
+needs a settle time at both changes:
+
+* ``scan_en`` falls no sooner than the last shift edge and no later than
+  16 ns after it, and the launch pulse comes no sooner than 25 ns (three
+  ``clk`` periods) after the last shift edge.
+* ``scan_en`` rises no sooner than the last capture edge and no later than
+  16 ns after it, and the first shift edge of the unload comes no sooner than
+  25 ns after the last capture edge.
+
+From the last shift edge until after the last capture edge the tester must
+hold the following inputs still:
 
 * ``ring_in_valid`` and ``ring_in_data``, because ``ring_clk`` is stopped and
   their paths into the ring flops are only timed to one ring period (40 ns)

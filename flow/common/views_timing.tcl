@@ -23,6 +23,9 @@ if {$::env(VIEW) eq "liberty"} {
   # Ideal drivers: the model would otherwise count the clock port's
   # driving cell into every arc.
   set_drive 0 [all_inputs]
+  # scan_en is left free, so that the level above can time it into this one
+  # in capture, where it moves.
+  unset_case_analysis [get_ports scan_en]
   write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 } else {
   # The SDC counts its port delays from the registers' mean clock arrival

@@ -21,7 +21,8 @@ done
 
 # bad inputs: a net inside the lane left out of the lane's SPEF, a net that
 # a lane drives left out of the top's, three delay cells ahead of one leaf
-# of the lane's clock tree, and an SDC line that matches nothing
+# of the lane's clock tree, an SDC line that matches nothing, and a scan_en
+# settle time of two clk periods in capture
 mkdir -p "$FAULTS/inputs/lane" "$FAULTS/inputs/top"
 python3 - "$LANE_NETLIST" "$LANE_SPEF_DIR/final_extracted_$corner.spef" "$TOP_SPEF_DIR/final_extracted_$corner.spef" \
   "$FAULTS/inputs" "$corner" <<'EOF'
@@ -85,6 +86,12 @@ EOF
 sed -e '$a\' "$SDC" > "$FAULTS/inputs/fte_top_bad.sdc"
 echo 'set_false_path -to [get_pins u_lane0/no_such_pin]' >> "$FAULTS/inputs/fte_top_bad.sdc"
 
+sed -e 's/^\( *set scan_enable_settle\) 3$/\1 2/' "$SDC" > "$FAULTS/inputs/fte_top_short_settle.sdc"
+if cmp -s "$SDC" "$FAULTS/inputs/fte_top_short_settle.sdc"; then
+  echo "faults: no scan_en settle time to shorten in $SDC" >&2
+  exit 1
+fi
+
 # each fault alone against the good inputs, at one mode and corner
 faulty() {
   local name=$1
@@ -102,6 +109,7 @@ faulty missing_file TOP_NETLIST="$FAULTS/inputs/no_such.v" & missing=$!
 faulty spef_nets LANE_SPEF_DIR="$FAULTS/inputs/lane" TOP_SPEF_DIR="$FAULTS/inputs/top" & spef=$!
 faulty clock_delay LANE_NETLIST="$FAULTS/inputs/fte_lane_delayed.v" & delay=$!
 faulty sdc_warning SDC="$FAULTS/inputs/fte_top_bad.sdc" & sdc=$!
+faulty scan_enable_settle SDC="$FAULTS/inputs/fte_top_short_settle.sdc" MODES=capture & settle=$!
 
 # Each run must fail, and its summary must name the fault, which the run
 # on the good inputs must not show.
@@ -131,4 +139,5 @@ require_caught missing_file $missing "missing inputs"
 require_caught spef_nets $spef ": 5 nets without parasitics"
 require_caught clock_delay $delay "clk skew [0-9.]+ ns in u_lane[0-3]"
 require_caught sdc_warning $sdc "sdc: [1-9][0-9]* message lines"
+require_caught scan_enable_settle $settle "scan_en setup slack -[0-9.]+ ns"
 exit $failed

@@ -137,6 +137,21 @@ foreach {check delay} {setup max hold min} {
 }
 record seconds(slack) [expr {([clock milliseconds] - $started) / 1000.0}]
 
+# scan_en paths, free in capture alone
+if {$::env(SIGNOFF_MODE) eq "capture"} {
+  foreach {check delay} {setup max hold min} {
+    report_checks -from [get_ports scan_en] -path_delay $delay -digits 3 -format full_clock_expanded \
+      > $output/scan_enable_$check.txt
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay]
+    if {[llength $ends] == 0} {
+      puts "Error: no $check path from scan_en"
+      record failed(scan_enable_$check) 1
+      continue
+    }
+    record scan_enable_slack($check) [format %.4f [get_property [lindex $ends 0] slack]]
+  }
+}
+
 # clk sinks: register clock pins and SRAM clock pins at both levels.
 # Clock gates are left out, because their registers are the sinks.
 proc drives_clock {pin} {

@@ -85,6 +85,12 @@ def session(folder, corner):
         if count:
             problems.append(f"{int(count)} {check} violating endpoints")
 
+    if folder.parent.name == "capture":
+        for check in ("setup", "hold"):
+            slack = need("scan_enable_slack", check)
+            if slack is not None and slack < 0:
+                problems.append(f"scan_en {check} slack {slack:.3f} ns")
+
     for group in GROUPS:
         sinks = need("clk_sinks", group)
         if sinks is not None and sinks < 1:
@@ -129,7 +135,7 @@ def main():
     arguments = parser.parse_args()
     output = pathlib.Path(arguments.output)
 
-    header = ["mode", "corner", "setup_ns", "setup_viol", "hold_ns", "hold_viol",
+    header = ["mode", "corner", "setup_ns", "setup_viol", "hold_ns", "hold_viol", "scan_en_setup_ns", "scan_en_hold_ns",
               "insertion_ns", "skew_ns", "top_skew_ns", "lane_skew_ns", "sinks",
               "unannotated", "seconds", "result"]
     rows = [header]
@@ -142,6 +148,7 @@ def main():
                 mode, corner,
                 cell(values, "slack", "setup"), cell(values, "violations", "setup", 0),
                 cell(values, "slack", "hold"), cell(values, "violations", "hold", 0),
+                cell(values, "scan_enable_slack", "setup"), cell(values, "scan_enable_slack", "hold"),
                 cell(values, "clk_insertion", "all"), cell(values, "clk_skew", "all"),
                 cell(values, "clk_skew", "top"),
                 f"{max(lane_skews):.3f}" if len(lane_skews) == len(LANES) else "-",

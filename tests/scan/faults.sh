@@ -53,6 +53,9 @@ expect no_scan_mode "FAIL scan simulation" tests/scan/run.sh $top $lane $top_map
 expect ring_in_in_capture "FAULT ring inputs changed" tests/scan/run.sh $top $lane $top_map $lane_map +ring_in_in_capture
 expect rst_n_in_capture "FAULT rst_n changed" tests/scan/run.sh $top $lane $top_map $lane_map +rst_n_in_capture
 
+# the capture mode's bound on scan_en holds only with its settle time before each clk edge
+expect scan_en_late "FAULT scan_en moved" tests/scan/run.sh $top $lane $top_map $lane_map +scan_en_late
+
 # runs that cannot finish
 expect missing_netlist "FAIL scan simulation: no netlist" env OUT=$folder/missing tests/scan/run.sh $folder/none.v $lane $top_map $lane_map
 expect unreadable "FAIL scan structure: .*cannot read" env OUT=$folder/unreadable tests/scan/run.sh $folder/unreadable.v $lane $top_map $lane_map

@@ -108,6 +108,25 @@ module fte_top_scan_tb;
     end
   end
 
+  // The capture mode of the SDC gives scan_en three clk periods from the
+  // edge it follows, of which the tester may spend 16 ns outside the chip.
+  // Every clk edge must therefore come at least 9 ns after scan_en moves.
+  localparam realtime SCAN_ENABLE_SETTLE = 9.0;
+  realtime scan_enable_moved = -1.0e6;
+  int scan_enable_errors;
+
+  always @(scan_en) begin
+    scan_enable_moved = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if ($realtime - scan_enable_moved < SCAN_ENABLE_SETTLE) begin
+      $display("FAULT scan_en moved %0.3f ns before a clk edge, under %0.1f ns", $realtime - scan_enable_moved,
+               SCAN_ENABLE_SETTLE);
+      scan_enable_errors++;
+    end
+  end
+
   // What the testbench knows of each chain, position 0 next to scan_in
   logic [LONGEST-1:0] contents [CHAINS];
   logic [LONGEST-1:0] known [CHAINS];
@@ -205,8 +224,13 @@ module fte_top_scan_tb;
     check_load("random load");
 
     // one capture cycle at the functional period
-    scan_en = 1'b0;
-    #(SHIFT_HALF);
+    if ($test$plusargs("scan_en_late")) begin
+      #(SHIFT_HALF - 5ns) scan_en = 1'b0;
+      #(5ns);
+    end else begin
+      scan_en = 1'b0;
+      #(SHIFT_HALF);
+    end
     if ($test$plusargs("ring_in_in_capture")) begin
       ring_in_data = ~ring_in_data;
     end
@@ -240,7 +264,7 @@ module fte_top_scan_tb;
     end
 
     // results
-    total_errors = tap_errors + ring_input_errors + reset_errors;
+    total_errors = tap_errors + ring_input_errors + reset_errors + scan_enable_errors;
     $display("chain  port          flops  shift  load  capture");
     for (int c = 0; c < CHAINS; c++) begin
       $display("%5d  scan_in[%2d]  %5d  %5d  %4d  %7d", c, c, CHAIN_LENGTH[c], shift_errors[c],
