@@ -115,7 +115,7 @@ module fte_top_scan_tb;
   realtime scan_enable_moved = -1.0e6;
   int scan_enable_errors;
 
-  always @(scan_en) begin
+  always @(posedge scan_en or negedge scan_en) begin
     scan_enable_moved = $realtime;
   end
 
