@@ -134,7 +134,7 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(lane_views) $(TOP_SDC) $(floorplan_tcl)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	DESIGN=fte_top RESULTS=$(TOP) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane $(call run_stage,$(TOP)/floorplan.log,flow/common/floorplan.tcl)
 
-$(TOP)/global.stamp: $(TOP)/floorplan.odb $(lane_views) $(TOP_SDC) $(global_tcl) flow/fte_top/setup.tcl FORCE
+$(TOP)/global.stamp: $(TOP)/floorplan.odb $(lane_views) $(TOP_SDC) $(global_tcl) flow/fte_top/setup.tcl flow/fte_top/global.tcl FORCE
 	@$(stamp) $@ MODE=$(MODE) CORNER=$(CORNER) -- $(filter-out FORCE,$^)
 
 $(TOP)/global.odb: $(TOP)/global.stamp

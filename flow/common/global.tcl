@@ -6,6 +6,11 @@ open_stage floorplan
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# a level's own step after global placement (the top's register slices)
+if {[file exists $block_dir/global.tcl]} {
+  source $block_dir/global.tcl
+}
+
 # chains in placement order
 stitch_scan_chains
 

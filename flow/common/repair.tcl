@@ -11,6 +11,16 @@ open_stage cts
 foreach port $repair_free_ports {
   unset_case_analysis [get_ports $port]
 }
+
+# A hardened block's scan_en check stays out of this repair. Under the
+# functional budget the block's own scan_en tree leaves no time for the
+# level above, while its real bound, three periods in capture, is timed at
+# sign-off, and its hold by the hold repair in capture.
+foreach master $hard_blocks {
+  foreach instance [get_cells -quiet -filter "ref_name == $master"] {
+    set_disable_timing -from clk -to scan_en $instance
+  }
+}
 estimate_parasitics -placement
 report_corner_slack $results/repair_before.txt
 
