@@ -137,19 +137,36 @@ foreach {check delay} {setup max hold min} {
 }
 record seconds(slack) [expr {([clock milliseconds] - $started) / 1000.0}]
 
-# scan_en paths, free in capture alone
+# scan_en paths, free in capture alone. A search from scan_en makes the
+# timer weigh its multicycle against every clock and warn that clk and tck
+# share no period, so that warning is held back here, and every path found
+# must end on clk instead.
 if {$::env(SIGNOFF_MODE) eq "capture"} {
+  suppress_msg 1010
   foreach {check delay} {setup max hold min} {
     report_checks -from [get_ports scan_en] -path_delay $delay -digits 3 -format full_clock_expanded \
       > $output/scan_enable_$check.txt
-    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay]
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 100000 \
+      -endpoint_path_count 1]
     if {[llength $ends] == 0} {
       puts "Error: no $check path from scan_en"
       record failed(scan_enable_$check) 1
       continue
     }
+    set elsewhere 0
+    foreach path_end $ends {
+      if {[get_property [get_property $path_end endpoint_clock] full_name] ne "clk"} {
+        incr elsewhere
+      }
+    }
+    if {$elsewhere > 0} {
+      puts "Error: $elsewhere $check paths from scan_en end on a clock other than clk"
+      record failed(scan_enable_$check) 1
+    }
+    record scan_enable_endpoints($check) [llength $ends]
     record scan_enable_slack($check) [format %.4f [get_property [lindex $ends 0] slack]]
   }
+  unsuppress_msg 1010
 }
 
 # clk sinks: register clock pins and SRAM clock pins at both levels.
