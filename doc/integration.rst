@@ -618,20 +618,21 @@ them.
 Sign-off
 --------
 
-Both levels are signed off in the release 1.2 build, on the kit's own
-cell and SRAM views. The lane's sign-off run (``signoff/fte_lane.toml``)
-gives SIGNOFF PASS with 29 checks, and the top's run on the supply-tap
-database (``signoff/fte_top_taps.toml``) gives SIGNOFF PASS with 31 checks.
-With ``--release`` the two give SIGNOFF PASS with 30 and 32 checks. The top's run
-holds the cells, logic, outline, signal pins and every layer below
-TopMetal2 to those of the rebuilt top before the supply-tap change. Flat
-timing across both levels meets setup, hold, skew and insertion in every
-mode at slow and fast. Setup is +0.033 ns at slow at the top (+0.026 ns
-flat) and +0.338 ns in the lane, hold +0.025 ns at fast at the top and
-+0.027 ns in the lane: a chip that adds its own derates or uncertainty on
-top of these should time the block flat. DRC of the handed-off GDS runs the
-kit's main and extra rules (862 KLayout rules), which took about 23
-minutes of the top's 41 minute sign-off run on this die.
+In the release 1.3 build the lane is signed off and the top is not. The
+lane's sign-off run (``signoff/fte_lane.toml``) gives SIGNOFF PASS with 29
+checks, on the kit's own cell and SRAM views. The top's run on the
+supply-tap database (``signoff/fte_top_taps.toml``) misses setup by
+0.641 ns at slow in ``func``, ``capture`` and ``bist``, on 31 endpoints
+inside the transform, and passes its 30 other checks. The last top that gives SIGNOFF PASS is that
+of release 1.2. The top's run holds the cells, logic, outline, signal pins
+and every layer below TopMetal2 to those of the top before the supply-tap
+change. Flat timing across both levels meets hold, skew and insertion in
+every mode at slow and fast, and misses setup at slow by 0.652 ns on the
+same paths. Setup is +0.161 ns at slow in the lane (``capture``, on
+``scan_en``), and hold +0.007 ns at slow in the top's run, +0.015 ns in
+flat timing and +0.027 ns in the lane: a chip that adds its own derates or uncertainty on top of these
+should time the block flat. DRC of the handed-off GDS runs the kit's main
+and extra rules (862 KLayout rules).
 
 What the sign-off leaves out:
 

@@ -582,7 +582,9 @@ Lane port budgets
 
 Every ``in_*``, ``res_*``, ``cfg_*`` and ``bist_*`` port of the lane joins a
 register inside the lane to a register of the top's slice beside the lane's
-pin window. Each port path is therefore one half of a short flop-to-flop path,
+pin window. The top's flow moves each slice flop that serves one lane over
+its pin after global placement, because the placer left some of them over a
+millimetre away. Each port path is therefore one half of a short flop-to-flop path,
 and the lane gets a fixed budget in nanoseconds rather than a share of the
 period. As at the top, the delays count from the mean clock arrival at the
 lane's registers.
@@ -634,8 +636,11 @@ level on its own side.
 
 The other lane ports have no register on the top side. ``scan_in`` and
 ``scan_out`` connect straight to the top's scan ports and take the same budget,
-40% of the ``clk`` period, which is 16 ns in shift. ``scan_en`` and
-``test_mode`` are held by case analysis in every mode. ``rst_n`` carries the
+40% of the ``clk`` period, which is 16 ns in shift. ``test_mode`` is held
+by case analysis in every mode, and so is ``scan_en`` except in capture,
+where it takes a 20 ns input delay and is bound by three ``clk`` periods: the
+tester's 16 ns after the last shift edge and 4 ns for the top's ``scan_en``
+tree. ``rst_n`` carries the
 top's synchronized core reset, which the lane synchronizes again, so the lane
 treats it as asynchronous and bounds it to one ``clk`` period.
 
@@ -648,7 +653,7 @@ the lane and 99.5% and 99.2% at the top, with each exclusion's reason in the
 sign-off configuration. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-Three changes have been made since. The transform's complex multiply formed two
+Four changes have been made since. The transform's complex multiply formed two
 17 x 9 products and their sum in one cycle, which missed setup by 1.005 ns
 at slow in the top's full sign-off run of the flow of commit b21fb03. Each
 unit now registers its four partial products apart and sums them with the
@@ -681,6 +686,14 @@ neighbour powers. In the top's sign-off run of the release build of commit
 cd0056b the bench passes, coverage reads 99.5% of lines and 99.3% of
 branches, mutants 96.7% and 80.0% in control, and no path of the divider
 misses.
+
+The fourth change mends the ring node's framing after ``ring_rst_n``. A ring
+reset that ended inside a run of back-to-back packets left the node
+counting the first valid flit as the head of a packet, so flits 1 to 3 of a
+foreign packet could be taken as a request of its own. The node now takes
+and forwards nothing until it has seen a cycle with ``ring_in_valid`` low
+(interface, Register ring). The top's bench test ``ring_reset_run`` fails on
+the node before the change and passes after it.
 
 
 Releases 1.1 and 1.2 change no RTL. Release 1.2 closes the top's last

@@ -1,3 +1,119 @@
+Release build of commit 6bc7e42 (release 1.3)
+=============================================
+
+The repository was cloned afresh at commit 6bc7e42 into an empty folder,
+with ``build`` linked to an empty cache folder, and built once by::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--record
+
+It started at 15:26:36 and ran without a restart or a change of checkout,
+beside a development build of the same code that ran about 35 minutes
+ahead of it. The lane's sign-off ran beside the top's build, the top
+reached its supply-tap database at about 18:25, and the make ended at
+19:10:33 with exit status 2: the top's sign-off run fails, and so does the
+own checks' flat timing. Both runs wrote their figures to
+``runs/signoff.csv`` (``--record``). No ``--release`` run was made on this
+build.
+
+The lane's databases and timing views are byte-identical to those of the
+first development build, whose lane was built on the flow of commit
+5a90278: the top's new flow steps do not touch the lane. The top's
+databases from the floorplan up to ``hold_capture.odb`` are byte-identical
+to the development build's (runs/fte_top_route13.rst).
+
+Lane
+----
+
+``signoff run signoff/fte_lane.toml --record``: **SIGNOFF PASS**, 29
+checks. Setup +0.161 ns at slow, in capture, on ``scan_en`` into
+``u_fit.jacobian[11]`` through the lane's ``scan_en`` tree, and +0.338 ns
+in the other modes (1.2: +0.338 ns, with ``scan_en`` untimed); hold
++0.027 ns at fast. Power 36.1 mW at full load, static drop 0.066%, coverage
+97.7% of lines and 96.2% of branches by the design's own bench alone,
+mutants 93.3% and 90.0% in control.
+
+Top with supply taps
+--------------------
+
+``signoff run signoff/fte_top_taps.toml --record`` on the ECO's database:
+**SIGNOFF FAIL**, 30 of 31 checks pass, and slack fails::
+
+    PASS  frozen       16 of 16 items passed, 304 s
+    FAIL  slack        81 of 84 items passed, 968 s
+            fail setup/func/slow_1p08V_125C: -0.64054 ns (at least 0), u_xform.g_unit[1].first[16]$_DFF_PN0_/Q to u_xform.g_unit[1].product_high_re[24]$_DFF_PN0_/D; 31 of 9510 endpoints miss, by 3.701 ns in all
+    PASS  lvs          12 of 12 items passed, 1359 s
+    PASS  ir           2 of 2 items passed, 1911 s
+    PASS  drc          3 of 3 items passed, 2704 s
+    PASS  mutants      2 of 2 items passed, 2825 s
+    SIGNOFF FAIL fte_top_taps (not signed off): 30 passed; failed: slack; not applicable: rebuilt, faults, record
+
+Setup misses by 0.641 ns at slow in ``func``, ``capture`` and ``bist``, on
+31 endpoints into ``u_xform.g_unit[1].product_high_re``. The path is about
+30 cells through one 17 x 17 multiply, and its last gate, a ``nor2b_2``,
+drives 148 fF to the flop in 0.82 ns (runs/fte_top_route13.rst). Hold is
++0.007 ns at slow, on ``u_xform.unit_parts[80]`` into the second transform
+memory. Power 200.4 mW at full load (1.2: 199.4 mW), static drop 0.941%
+(VDD) and 0.837% (VSS) against the top's 1%, cell area 648,233 um2 (1.2:
+638,066), cells added, removed and moved 0 against the ECO's start, DRC with
+the kit's main and extra rules clean, coverage 99.5% of lines and 99.3% of
+branches, mutants 96.7% and 80.0% in control. Combined static drop at 1.25
+times full load (``scripts/ir_combined.py`` on both runs): VDD 0.941% +
+0.066%, 1.259%; VSS 0.837% + 0.039%, 1.094%; limit 2%.
+
+The miss is listed in ``signoff/pending``, added after this run.
+
+The top's second-round database and its supply-tap database are
+byte-identical to those of the development build, whose sign-off run read
+the same setup miss (-0.64054 ns, 31 endpoints).
+
+Own checks
+----------
+
+``make own-final`` in the same build: scan through all 16 chains passes
+(top 1,064, 1,064, 1,064 and 1,063 flops with 16 lockup latches, lane 515
+each), and the simulation agrees with the map regenerated from these
+netlists (now ``doc/test_access_tables.rst``); March C- passes on all 19
+memories (``MBIST_STATUS`` 0xD555555555); the four-state reset check and
+the floorplan check of both levels pass (utilization 52.3% and 53.9%,
+supply pins 5 of 5 a rail at north and south).
+
+Flat timing fails. Its capture sessions printed the timer's warning that
+``clk`` and ``tck`` share no period, twice each, which the script of
+6bc7e42 counted as problems; the warning came from its own search from
+``scan_en``. The script was mended (it now holds that warning back around
+the search and requires every ``scan_en`` path to end on ``clk``) and run
+again on the same final files (into
+``build/flat_release13``). It fails on the top's setup miss alone:
+
+.. list-table:: Flat timing, release 1.3 build, mended script
+   :header-rows: 1
+
+   * - mode
+     - setup at slow
+     - setup at fast
+     - hold
+     - ``scan_en`` setup, hold (capture, slow)
+   * - func, bist
+     - -0.652 ns (32 endpoints)
+     - +1.902 ns
+     - +0.015 ns
+     -
+   * - capture
+     - -0.652 ns (32 endpoints)
+     - +1.902 ns
+     - +0.015 ns
+     - +0.849 ns, +0.792 ns over 10,454 endpoints
+   * - shift
+     - +3.842 ns
+     - +4.415 ns
+     - +0.015 ns
+     -
+
+Skew is 0.529 ns at slow and 0.193 ns at fast, insertion 3.024 ns at slow.
+``tests/flat_timing/faults.sh`` on the same files caught all five planted
+faults, the settle time of two periods among them (``scan_en setup slack
+-7.484 ns``).
+
 Release build of commit 58ca595 (release 1.2)
 =============================================
 

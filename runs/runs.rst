@@ -290,3 +290,48 @@ area after the stage, macros aside.
      - 0
      - 0
      - 638,066
+   * - first top build of the new RTL, flow of 5a90278 (development; runs/fte_top_route13.rst)
+     - fte_top, fca7105, flow 5a90278
+     - global route, stopped by DPL-0036 (83 wire buffers without a row)
+     - -5.555 (groute, before repair)
+     -
+     - -2.829 (slow, groute before repair)
+     - 0 after 33 extra iterations
+     -
+     - 607,383 after repair
+   * - slices over their pins, lanes' scan_en out of the repair, old route figures (development; runs/fte_top_route13.rst)
+     - fte_top, fca7105
+     - global route, stopped by DPL-0036 (51 wire buffers)
+     - -2.040 (groute, before repair)
+     -
+     - +0.097 (slow), -0.077 (fast)
+     - 0 after 34 extra iterations
+     -
+     -
+   * - development build of 6bc7e42, stage by stage (runs/fte_top_route13.rst, runs/scan_enable.rst)
+     - fte_top_taps, fca7105, flow 6bc7e42
+     - routed, two ECO rounds, supply-tap ECO, sign-off: slack fails (databases byte-identical to the release build's from the second ECO round on)
+     - -0.968 (groute), -0.781 (droute), -0.838 (first ECO round), -0.652 (second), -0.641 (sign-off)
+     - -3.701 (sign-off, 31 endpoints)
+     - +0.015 (flow)
+     - 0
+     - 0 (router)
+     - 648,233 after the first ECO round
+   * - release build (lane) of 6bc7e42, release 1.3, one ``make signoff`` from a clean checkout (runs/release.rst)
+     - fte_lane, c589d5d, flow 6bc7e42
+     - routed, GDS, two ECO rounds, SIGNOFF PASS (29)
+     - +0.161 (capture, ``scan_en``), +0.338 (other modes)
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 286,608
+   * - release 1.3, release build of 6bc7e42 (runs/release.rst, runs/fte_top_route13.rst)
+     - fte_top_taps, fca7105, flow 6bc7e42
+     - routed, two ECO rounds, supply-tap ECO, SIGNOFF FAIL on slack alone (30 of 31 pass), DRC with the extra rules clean
+     - -0.641
+     - -3.701 (31 endpoints)
+     - +0.007 (slow)
+     - 0
+     - 0
+     - 648,233

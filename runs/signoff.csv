@@ -6,15 +6,16 @@ fte_lane,bench_full_load_start_ns,1.20454e+06
 fte_lane,cell_area_um2,286608
 fte_lane,core_area_um2,1.02657e+06
 fte_lane,die_area_um2,1.04376e+06
-fte_lane,excepted_endpoints,5656
-fte_lane,exceptions,8
+fte_lane,excepted_endpoints,8754
+fte_lane,exceptions,9
 fte_lane,hold_slack_ns,0.027114
 fte_lane,max_delays_ns,48.333
+fte_lane,multicycles,5
 fte_lane,period_ns,8.333
 fte_lane,power_mw,36.0907
-fte_lane,setup_slack_ns,0.338189
+fte_lane,setup_slack_ns,0.160659
 fte_lane,synth_cells,17585
-fte_lane,timed_endpoints,20102
+fte_lane,timed_endpoints,21651
 fte_lane,wire_length_um,1.07091e+06
 fte_top,bench_cycles_per_column,1836
 fte_top,bench_cycles_per_column_half_rate,1836
@@ -37,16 +38,17 @@ fte_top_taps,bench_cycles_per_column,1836
 fte_top_taps,bench_cycles_per_column_half_rate,1836
 fte_top_taps,bench_full_load_end_ns,1.30469e+06
 fte_top_taps,bench_full_load_start_ns,1.20454e+06
-fte_top_taps,cell_area_um2,638066
+fte_top_taps,cell_area_um2,648233
 fte_top_taps,core_area_um2,5.64701e+06
 fte_top_taps,die_area_um2,5.68699e+06
-fte_top_taps,excepted_endpoints,17085
-fte_top_taps,exceptions,21
-fte_top_taps,hold_slack_ns,0.024645
+fte_top_taps,excepted_endpoints,25592
+fte_top_taps,exceptions,23
+fte_top_taps,hold_slack_ns,0.006656
 fte_top_taps,max_delays_ns,98.333
+fte_top_taps,multicycles,5
 fte_top_taps,period_ns,8.333
-fte_top_taps,power_mw,199.406
-fte_top_taps,setup_slack_ns,0.033313
-fte_top_taps,synth_cells,38151
-fte_top_taps,timed_endpoints,54696
-fte_top_taps,wire_length_um,2.98489e+06
+fte_top_taps,power_mw,200.389
+fte_top_taps,setup_slack_ns,-0.640694
+fte_top_taps,synth_cells,38422
+fte_top_taps,timed_endpoints,58958
+fte_top_taps,wire_length_um,3.13924e+06
