@@ -12,10 +12,28 @@ set eco_design_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_d
 # limit on parasitics scaled by this factor are mended as well.
 set eco_limit_scale 1.2
 
+# Each cell's master and location, and the net on each of its pins
 proc placement_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $snapshot
+}
+
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+
+proc connection_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [pin_nets $inst]
   }
   return $snapshot
 }
@@ -29,10 +47,11 @@ proc placement_snapshot {} {
 # the one load of their driver's net, are moved.
 set eco_far_buffer_um 100
 
-proc far_buffers {} {
-  set block [ord::get_db_block]
+# Stages of setup-violating paths whose driver has one load, far away:
+# pairs of driver and load cells
+proc far_stages {} {
   set limit [ord::microns_to_dbu $::eco_far_buffer_um]
-  set found [dict create]
+  set found {}
   foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
     set pins [lreverse [[$path_end path] pins]]
     for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
@@ -43,10 +62,8 @@ proc far_buffers {} {
         continue
       }
       set driver_inst [sta::sta_to_db_inst [$driver instance]]
-      set buffer [sta::sta_to_db_inst [$load instance]]
-      if {![regexp {^sg13g2_buf_([0-9]+)$} [[$buffer getMaster] getName] -> buffer_drive]
-          || ![regexp {_([0-9]+)$} [[$driver_inst getMaster] getName] -> driver_drive]
-          || $driver_drive >= $buffer_drive || [[$driver_inst getMaster] isBlock]} {
+      set load_inst [sta::sta_to_db_inst [$load instance]]
+      if {[[$driver_inst getMaster] isBlock]} {
         continue
       }
       set net [[$driver_inst findITerm [get_property $driver lib_pin_name]] getNet]
@@ -54,13 +71,67 @@ proc far_buffers {} {
         continue
       }
       lassign [$driver_inst getLocation] driver_x driver_y
-      lassign [$buffer getLocation] buffer_x buffer_y
-      if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) > $limit} {
-        dict set found [$buffer getName] [list $buffer $driver_inst]
+      lassign [$load_inst getLocation] load_x load_y
+      if {abs($driver_x - $load_x) + abs($driver_y - $load_y) > $limit} {
+        lappend found [list $driver_inst $load_inst $net]
       }
     }
   }
   return $found
+}
+
+proc drive_strength {inst} {
+  if {![regexp {_([0-9]+)$} [[$inst getMaster] getName] -> drive]} {
+    return 0
+  }
+  return $drive
+}
+
+proc far_buffers {} {
+  set found [dict create]
+  foreach stage [far_stages] {
+    lassign $stage driver buffer net
+    if {[regexp {^sg13g2_buf_([0-9]+)$} [[$buffer getMaster] getName] -> buffer_drive]
+        && [drive_strength $driver] > 0 && [drive_strength $driver] < $buffer_drive} {
+      dict set found [$buffer getName] [list $buffer $driver]
+    }
+  }
+  return $found
+}
+
+# A weak gate whose one load, not a buffer, stands far away on a
+# setup-violating path gets a buffer next to it. In the top's build of
+# commit 6bc7e42 a nor2b_2, the strongest of its kind, drove 500 um to a
+# multiplier product register, 0.82 ns in that one stage.
+set eco_weak_drive 2
+
+proc far_loads {} {
+  set found [dict create]
+  foreach stage [far_stages] {
+    lassign $stage driver load net
+    if {[drive_strength $driver] > 0 && [drive_strength $driver] <= $::eco_weak_drive
+        && ![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+      dict set found [$net getName] $driver
+    }
+  }
+  return $found
+}
+
+proc buffer_far_loads {nets} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name driver} $nets {
+    # An earlier round's buffers keep their names.
+    while {[$block findInst eco_wire_buffer_$count] ne "NULL"} {
+      incr count
+    }
+    lassign [$driver getLocation] x y
+    set x [ord::dbu_to_microns [expr {$x + [[$driver getMaster] getWidth]}]]
+    puts "eco: net $name of [[$driver getMaster] getName] [$driver getName] buffered at its driver"
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name eco_wire_buffer_$count \
+      -net_name eco_wire_net_$count -location [list $x [ord::dbu_to_microns $y]]
+    incr count
+  }
 }
 
 proc move_far_buffers {buffers} {
@@ -177,6 +248,7 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   incr eco_round
   puts "eco round $eco_round: $eco_violations violating endpoints"
   set before [placement_snapshot]
+  set connections [connection_snapshot]
   # Buffer removal is skipped: on extracted parasitics it crashed the
   # resizer (signal 11 in its slew estimate).
   remove_fillers
@@ -189,6 +261,7 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   # until hold repair.
   set_dont_use $eco_design_dont_use
   move_far_buffers [far_buffers]
+  buffer_far_loads [far_loads]
   dict for {name master} $eco_drivers {
     replace_cell $name $master
   }
@@ -202,9 +275,23 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   set eco_drivers {}
   set eco_buffer_nets {}
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
   unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+  set_dont_use $eco_design_dont_use
+  # Setup repair reads a net that it changes from placement estimates once
+  # a source of estimates is set; with none it read such nets on wire load
+  # models, with no wire (EST-0027): in the top's build of commit 6bc7e42
+  # it read its first round as mended to -0.202 ns, and the extraction
+  # after it read -0.838. The source is set only here, after hold repair:
+  # a hold buffer on a net of several loads had the rest of that net
+  # estimated at 2.7 times its extracted capacitance, so that repair read a
+  # sibling's miss of 2 ps as mended (the lane, at fast). Without a wire
+  # the hold repair errs the safe way. estimate_parasitics would set the
+  # source too, but it replaces every net's extracted parasitics.
+  if {[llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1]] > 0} {
+    est::set_parasitics_src placement
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+  }
 
   # Only new and resized cells move in legalisation: a neighbour that moved
   # had its nets routed again, and a lane net of 707 um came back 2% over
@@ -224,14 +311,25 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   }
   puts "eco round $eco_round: [llength $held] cells held in place"
 
-  # Wires of every net on a new, resized or moved cell go, and the router
-  # lays them again.
+  # Wires of every net on a new, resized or moved cell go, and of every net
+  # that moved onto another cell's pin, and the router lays them again.
+  # Pin swaps had been left on their old wires: repair swapped pins on 62
+  # and then 39 cells in the two rounds of the top's build of commit
+  # 6bc7e42.
   set touched [dict create]
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      # A cell that kept its master and place: only the nets that a pin
+      # swap or a new buffer moved onto one of its pins
+      foreach iterm [$inst getITerms] old_net [dict get $connections $name] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] ne $old_net && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -248,7 +346,11 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  # The top's second round, with pin swaps routed again, stopped here on
+  # congestion (GRT-0116) over 60 nets: the global router's capacities
+  # carry the layer adjustments, which the routed wires already exceed in
+  # places. The detailed router and its DRC are the judge of the wires.
+  global_route -end_incremental -allow_congestion
   set route_args [list -output_drc $results/eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
