@@ -132,19 +132,20 @@ proc buffer_far_loads {nets} {
 }
 
 # Useful skew: a register that misses setup gets a later clock from a
-# delay cell on its clock pin, when the paths that it launches and the hold
-# check at its data pin both have room for it and it neither faces a port
-# nor a hard block. In the top's build of commit 9cf6e7f, after the second
+# delay cell on its clock pin, when the paths that it launches have 0.4 ns
+# to spare and its hold check 0.15 ns, and it faces neither a port nor a
+# hard block. In the top's build of commit 9cf6e7f, after the second
 # round, 26 registers of the peak search's divider and two of the
 # transform's product registers missed setup by up to 0.197 ns, while the
 # paths that they launched had 1.4 ns or more to spare and their hold
 # checks 0.28 ns or more. The divider's remainder is a loop through a
-# 37-bit subtraction, its sign and a 36-bit select, in cells that IHP
+# 37-bit subtraction, its sign and a 36-bit select, in cells that the kit
 # offers in one or two sizes. A dlygate4sd1_1 on one clock pin adds about
-# 0.19 ns at slow and 0.09 ns at fast.
+# 0.16 to 0.19 ns at slow and 0.09 ns at fast. The divider's low bits
+# start the loop's longest paths, so they have no such room.
 set eco_skew_cell sg13g2_dlygate4sd1_1
-set eco_skew_launch_room 0.6
-set eco_skew_hold_room 0.2
+set eco_skew_launch_room 0.4
+set eco_skew_hold_room 0.15
 
 proc sta_pin {instance name} {
   foreach pin [get_pins -of_objects $instance] {
