@@ -377,7 +377,14 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   # source too, but it replaces every net's extracted parasitics.
   if {[llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1]] > 0} {
     est::set_parasitics_src placement
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+    # Without pin swaps: routed again, the swaps that repair had read as
+    # gains came out as losses. On the top of 6bc7e42 the first round
+    # swapped 30 pins, two of them on the divider's loop (an and3_1 from
+    # input A to C, an o21ai_1 from A1 to A2), and that loop's low bit
+    # went from +0.017 to -0.074 ns; without swaps the round ended at
+    # +0.006 ns, against -0.097 with them.
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+      -skip_pin_swap
   }
 
   # Only new and resized cells move in legalisation: a neighbour that moved
