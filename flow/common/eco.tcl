@@ -131,94 +131,6 @@ proc buffer_far_loads {nets} {
   }
 }
 
-# Useful skew: a register that misses setup gets a later clock from a
-# delay cell on its clock pin, when the paths that it launches have 0.4 ns
-# to spare and its hold check 0.15 ns, and it faces neither a port nor a
-# hard block. In the top's build of commit 9cf6e7f, after the second
-# round, 26 registers of the peak search's divider and two of the
-# transform's product registers missed setup by up to 0.197 ns, while the
-# paths that they launched had 1.4 ns or more to spare and their hold
-# checks 0.28 ns or more. The divider's remainder is a loop through a
-# 37-bit subtraction, its sign and a 36-bit select, in cells that the kit
-# offers in one or two sizes. A dlygate4sd1_1 on one clock pin adds about
-# 0.16 to 0.19 ns at slow and 0.09 ns at fast. The divider's low bits
-# start the loop's longest paths, so they have no such room.
-set eco_skew_cell sg13g2_dlygate4sd1_1
-set eco_skew_launch_room 0.4
-set eco_skew_hold_room 0.15
-
-proc sta_pin {instance name} {
-  foreach pin [get_pins -of_objects $instance] {
-    if {[get_property $pin lib_pin_name] eq $name} {
-      return $pin
-    }
-  }
-  error "eco: [get_full_name $instance] has no pin $name"
-}
-
-proc faces_boundary {net} {
-  if {[$net getBTermCount] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Registers to clock later, grouped by the clock net that feeds them
-proc skew_registers {} {
-  set groups [dict create]
-  # The path ends are read first: a later search frees them.
-  set ends [lmap path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
-    $path_end pin
-  }]
-  foreach pin $ends {
-    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set clock [$inst findITerm CLK]
-    set data [$inst findITerm D]
-    set q [$inst findITerm Q]
-    if {$clock eq "NULL" || $q eq "NULL" || [$clock getNet] eq "NULL" || [$q getNet] eq "NULL"
-        || [faces_boundary [$q getNet]] || [faces_boundary [$data getNet]]} {
-      continue
-    }
-    set launched [find_timing_paths -path_delay max -through [sta_pin [$pin instance] Q] -group_path_count 1]
-    if {[llength $launched] == 0 || [get_property [lindex $launched 0] slack] < $::eco_skew_launch_room
-        || [get_property $pin slack_min] < $::eco_skew_hold_room} {
-      continue
-    }
-    dict lappend groups [[$clock getNet] getName] [list $inst [$pin instance]]
-  }
-  return $groups
-}
-
-proc insert_skew_buffers {groups} {
-  set count 0
-  dict for {net_name registers} $groups {
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach pair $registers {
-      lassign $pair inst instance
-      lappend pins [sta_pin $instance CLK]
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [ord::dbu_to_microns [expr {$sum_x / [llength $registers]}]]
-    set y [ord::dbu_to_microns [expr {$sum_y / [llength $registers]}]]
-    puts "eco: clocked later from $net_name: [lmap pair $registers {get_full_name [lindex $pair 1]}]"
-    insert_buffer -net $net_name -load_pins $pins -buffer_cell $::eco_skew_cell \
-      -buffer_name eco_skew_buffer_$count -net_name eco_skew_net_$count -location [list $x $y]
-    incr count
-  }
-}
-
 proc move_far_buffers {buffers} {
   dict for {name pair} $buffers {
     lassign $pair buffer driver
@@ -336,10 +248,8 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   set connections [connection_snapshot]
   # Buffer removal is skipped: on extracted parasitics it crashed the
   # resizer (signal 11 in its slew estimate).
-  set skew_groups [skew_registers]
   remove_fillers
   global_route -start_incremental
-  insert_skew_buffers $skew_groups
   # Nets that the ECO adds have no parasitics here (EST-0027), so repair
   # takes them as short, and its small buffers then drove long routed
   # wires into SRAM pins and across the top. Nothing smaller than buf_4 is
@@ -378,11 +288,11 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   if {[llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1]] > 0} {
     est::set_parasitics_src placement
     # Without pin swaps: routed again, the swaps that repair had read as
-    # gains came out as losses. On the top of 6bc7e42 the first round
-    # swapped 30 pins, two of them on the divider's loop (an and3_1 from
-    # input A to C, an o21ai_1 from A1 to A2), and that loop's low bit
-    # went from +0.017 to -0.074 ns; without swaps the round ended at
-    # +0.006 ns, against -0.097 with them.
+    # gains came out as losses. On the top of 6bc7e42 a first round that
+    # also clocked 29 registers later swapped 30 pins, two of them on the
+    # peak search divider's loop (an and3_1 from input A to C, an o21ai_1
+    # from A1 to A2), and the loop's low bit remainder[6] went from +0.017
+    # to -0.074 ns; the same round without swaps ended at +0.006 ns.
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
       -skip_pin_swap
   }
