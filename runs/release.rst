@@ -1,3 +1,150 @@
+Release build of commit eda1a83 (release 1.4)
+=============================================
+
+Release 1.4 changes only the ECO on the routed database
+(``flow/common/eco.tcl``; runs/fte_top_eco14.rst). The RTL, the
+constraints and every stage before the ECO are those of release 1.3.
+
+The repository was cloned afresh at commit 9cf6e7f into an empty folder,
+with ``build`` linked to an empty cache folder, and built by::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--record
+
+The build did not run in one piece:
+
+* The first make started at 20:51:20. It was stopped at 21:40:23 (SIGTERM,
+  exit 143) while the top was in global route. Its sub-make for the top's
+  stages went on through detailed routing, which ended at 22:48:54.
+* The checkout was moved to 0e0848b at 22:21:32, and to 814860d at
+  22:58:05. Each move changed ``flow/common/eco.tcl`` alone. The sub-make's
+  first ECO round, on 0e0848b's script, was stopped at 22:58.
+* A second make, on 814860d, redid the lane's ECO rounds. It was stopped
+  during the top's first ECO round.
+* The checkout was moved to eda1a83, again a change of
+  ``flow/common/eco.tcl`` alone. A third ``make signoff THREADS=8
+  SIGNOFF_ARGS=--record`` started at 23:10:40. It redid every stage whose
+  inputs' content had changed: both of the lane's ECO rounds and its
+  fast-corner view, the top's two ECO rounds, the supply-tap ECO, both
+  sign-off runs and the own checks. It ended at 00:27:12 with exit status
+  2: the top's sign-off run gives SIGNOFF OPEN, and flat timing fails.
+
+Everything before the ECO was thus built from the clean checkout, and its
+inputs are the same at eda1a83:
+
+* The lane's databases after both ECO rounds are byte-identical to release
+  1.3's: the lane's ECO has no setup violation and no pin swap to act on.
+* The top's databases from the floorplan up to ``hold_capture.odb``, and
+  its ``droute.odb``, are byte-identical to release 1.3's.
+* ``groute.odb`` differs in its bytes. Its log and slack figures match
+  release 1.3's line for line.
+
+Both sign-off runs wrote their figures to ``runs/signoff.csv``
+(``--record``). No ``--release`` run was made on this build.
+
+Lane
+----
+
+``signoff run signoff/fte_lane.toml --record``: **SIGNOFF PASS**, 29
+checks. The figures are release 1.3's:
+
+* setup +0.161 ns at slow, in capture on ``scan_en``;
+* hold +0.027 ns;
+* power 36.1 mW.
+
+Top with supply taps
+--------------------
+
+``signoff run signoff/fte_top_taps.toml --record`` on the ECO's database:
+**SIGNOFF OPEN**. 30 checks pass, and slack fails on the row that
+``signoff/pending`` holds::
+
+    PASS  frozen       16 of 16 items passed, 234 s
+    OPEN  slack        81 of 84 items passed, 811 s
+            fail setup/func/slow_1p08V_125C: -0.17127 ns (at least 0), u_peak.remainder[1]$_DFFE_PN0P_/Q to u_peak.remainder[19]$_DFFE_PN0P_/D; 22 of 9510 endpoints miss, by 1.505 ns in all
+    PASS  lvs          12 of 12 items passed, 1187 s
+    PASS  ir           2 of 2 items passed, 2084 s
+    PASS  drc          3 of 3 items passed, 2260 s
+    PASS  mutants      2 of 2 items passed, 2605 s
+    SIGNOFF OPEN fte_top_taps (not signed off): 30 passed; open: slack; not applicable: rebuilt, faults, record
+
+The pending row still described release 1.3's miss when the run read it.
+It was rewritten after the run.
+
+Setup misses by 0.171 ns at slow in ``func``, ``capture`` and ``bist``, on
+22 endpoints, 1.505 ns in all (1.3: -0.641 ns on 31 endpoints, 3.701 ns).
+All 22 are in the peak search's divider.
+
+Hold is +0.028 ns at fast, on ``u_xform.unit_parts[100]`` into the second
+transform memory, and +0.034 ns at slow (1.3: +0.007 ns at slow).
+
+Other figures:
+
+* power 200.4 mW at full load;
+* static drop 0.941% (VDD) and 0.837% (VSS), against the top's 1%;
+* cell area 648,252 um2;
+* cells added, removed and moved: 0, against the ECO's start;
+* DRC with the kit's main and extra rules (862) clean;
+* coverage 99.5% of lines and 99.3% of branches;
+* mutants 96.7% and 80.0% in control.
+
+Combined static drop at 1.25 times full load (``scripts/ir_combined.py``
+on both runs), against a limit of 2%:
+
+* VDD: 0.941% + 0.066% = 1.259%;
+* VSS: 0.837% + 0.039% = 1.094%.
+
+The ECO's rounds, extracted by the flow at slow:
+
+* First round: -0.184 ns, hold +0.043 ns. It buffered the ``nor2b_2`` and a
+  ``nor2_2`` at their drivers, added 26 hold buffers and resized 3 cells.
+* Second round: -0.184 ns, hold +0.042 ns. Its setup repair found no move.
+
+Against release 1.3 (-0.838 and -0.652 ns), the transform's multiplier
+paths now meet. The miss is in the peak search's divider, from
+``u_peak.remainder[1]`` through the 37-bit subtraction and its sign to the
+select of ``remainder[19]``. At detailed route that path read -0.167 ns.
+
+Own checks
+----------
+
+``make own-final`` in the same build:
+
+* Scan passes through all 16 chains (top 1,064, 1,064, 1,064 and 1,063
+  flops with 16 lockup latches, lane 515 each). The simulation agrees with
+  the map regenerated from these netlists; ``doc/test_access_tables.rst``
+  differs from 1.3's only in its header.
+* March C- passes on all 19 memories (``MBIST_STATUS`` 0xD555555555).
+* The four-state reset check and the floorplan check of both levels pass.
+* Flat timing fails on the top's setup miss alone:
+
+.. list-table:: Flat timing, release 1.4 build
+   :header-rows: 1
+
+   * - mode
+     - setup at slow
+     - setup at fast
+     - hold
+     - ``scan_en`` setup, hold (capture, slow)
+   * - func, bist
+     - -0.184 ns (25 endpoints)
+     - +1.902 ns
+     - +0.042 ns slow, +0.028 ns fast
+     -
+   * - capture
+     - -0.184 ns (25 endpoints)
+     - +1.901 ns
+     - +0.042 ns slow, +0.028 ns fast
+     - +0.851 ns, +0.795 ns
+   * - shift
+     - +3.842 ns
+     - +4.415 ns
+     - +0.042 ns slow, +0.028 ns fast
+     -
+
+Skew is 0.528 ns at slow and 0.193 ns at fast, against the limit of
+0.6 ns. Insertion is 3.023 ns at slow. ``tests/flat_timing/faults.sh`` was
+not run on this build.
+
 Release build of commit 6bc7e42 (release 1.3)
 =============================================
 

@@ -335,3 +335,57 @@ area after the stage, macros aside.
      - 0
      - 0
      - 648,233
+   * - eco_estimates_trial, ECO on release 1.3's routed top and lane, placement estimates over the whole round (development; runs/fte_top_eco14.rst)
+     - fte_top and fte_lane, fca7105 and c589d5d
+     - top: first ECO round (6 threads), second stopped by GRT-0116; lane: stopped by EST-0104
+     - -0.378 (top, first round)
+     -
+     - +0.019 (top, slow)
+     -
+     -
+     -
+   * - eco_source_trial, lane ECO with the estimates' source set for the whole round (development; runs/fte_top_eco14.rst)
+     - fte_lane, c589d5d
+     - two ECO rounds
+     - +0.338
+     -
+     - -0.003 (fast; -0.005 with a hold margin of 0.04 ns)
+     -
+     -
+     -
+   * - eco_9cf6e7f, ECO with pin swaps routed again, weak drivers buffered, setup repair on estimates (development; runs/fte_top_eco14.rst)
+     - fte_top_taps, fca7105, flow 9cf6e7f
+     - two ECO rounds, supply-tap ECO, sign-off: every check passes but slack (lane's rounds byte-identical to release 1.3's)
+     - -0.345 (first round), -0.197 (second), -0.185 (sign-off)
+     -
+     - +0.012 (sign-off, slow)
+     -
+     - 0 (LVS and DRC clean)
+     -
+   * - eco_skew_trial and eco_0e0848b, the same with useful skew (development; runs/fte_top_eco14.rst)
+     - fte_top, fca7105, flow f08fe7c (6 threads) and 0e0848b
+     - two ECO rounds
+     - -0.097 (first round), -0.023 (6 threads) and -0.017 (second)
+     -
+     - +0.025 (slow)
+     -
+     -
+     -
+   * - eco_814860d, useful skew without pin swaps (development; runs/fte_top_eco14.rst)
+     - fte_top, fca7105, flow 814860d
+     - two ECO rounds; setup met, core skew about 0.762 ns against 0.6 (29 registers clocked later), so the skew was taken out
+     - +0.006 (first and second round)
+     - 0
+     - +0.018 (slow), +0.022 (fast)
+     -
+     -
+     -
+   * - release 1.4, release build of eda1a83 (runs/release.rst, runs/fte_top_eco14.rst)
+     - fte_top_taps, fca7105, flow eda1a83
+     - routed (droute byte-identical to 1.3's), two ECO rounds, supply-tap ECO, SIGNOFF OPEN on slack alone (30 of 31 pass), DRC with the extra rules clean; lane SIGNOFF PASS (29), byte-identical to 1.3's
+     - -0.184 (first and second ECO round), -0.171 (sign-off)
+     - -1.505 (sign-off, 22 endpoints)
+     - +0.028 (fast), +0.034 (slow)
+     - 0
+     - 0
+     - 648,252

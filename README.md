@@ -11,43 +11,60 @@ TAP.
 
 ![fte_top with its four lanes, routed](runs/fte_top_taps_final.png)
 
-**Release 1.3 is commit 6bc7e42, and its top is not signed off.** It mends
-two faults of release 1.2 and lays both levels out anew:
+**Release 1.4 is commit eda1a83, and its top is not signed off.** It
+changes only the ECO on the routed database, `flow/common/eco.tcl`
+(runs/fte_top_eco14.rst). The RTL, the constraints and every stage before
+the ECO are those of release 1.3:
 
-- The ring node took flits 1 to 3 of a foreign packet as a request of its
-  own when `ring_rst_n` ended inside a run of back-to-back packets. It now
-  takes and forwards nothing until it has seen a cycle with `ring_in_valid`
-  low (interface, Register ring; plan, RTL freeze). The top's bench test
-  `ring_reset_run` fails on the old node and passes on the new one.
-- `scan_en` was held by case analysis in every mode, so its paths to the
-  scan enables were never timed. In `capture` it is now free at both levels,
-  launched 16 ns after the last shift edge (20 ns at the lane's port) and
-  bound by three `clk` periods to the launch pulse, in sign-off, in flat
-  timing and in both levels' timing views (runs/scan_enable.rst). Test
-  access (Shift and capture) gives the tester's settle time, and the scan
-  bench asserts it.
-- The new netlist did not route at the top on the old flow. The flow now
-  moves the top's register slices over their lane pins after global
-  placement, leaves the lanes' `scan_en` checks out of the functional
-  repair, and gives global routing more of Metal4, Metal5 and the top layers
-  (runs/fte_top_route13.rst).
-- The floorplans and the supply-tap ECO are those of release 1.2; the ECO
-  runs on the new top as before.
+- Pin swaps are now routed again. The ECO had routed again only the nets
+  of new, resized or moved cells, so release 1.3's swapped pins kept their
+  old wires.
+- A gate of drive 2 or less whose one load, not a buffer, stands over
+  100 um away on a setup-violating path gets a `buf_8` beside it. In 1.3 a
+  `nor2b_2` drove 500 um into a multiplier product register in 0.82 ns.
+- Setup repair reads the nets that it changes on placement estimates, where
+  it had read them with no wire at all. Hold repair runs first and keeps
+  the old reading, which errs the safe way.
+- Setup repair makes no pin swaps. Routed, they came out as losses.
+- A useful-skew step closed setup in a trial. It broke the core skew limit
+  (about 0.76 ns against 0.6 ns) and was taken out.
 
-One `make signoff` from a clean checkout of 6bc7e42 built both levels and
-the supply-tap ECO (runs/release.rst):
+Three runs of `make signoff` (THREADS=8, `--record`) in one build folder
+made release 1.4 (runs/release.rst):
 
-- `fte_lane`: **SIGNOFF PASS** (29 checks). Setup +0.161 ns at slow, in
-  `capture` on `scan_en`, and +0.338 ns in the other modes; hold +0.027 ns.
-- `fte_top_taps`: **not signed off**. Setup misses by 0.641 ns at slow in
-  `func`, `capture` and `bist`, on 31 of 9,510 endpoints in the transform's
-  multiplier unit 1 (`u_xform.g_unit[1].first` to `product_high_re`). The
-  miss stands in `signoff/pending` with its cause. Every other check passes: 30 of 31, among them the frozen check, DRC with the kit's main and extra rules, LVS, gate simulation and static drop (VDD 0.941% against the top's 1%).
-- Own checks on the final netlists and databases: scan through all 16
-  chains, March C- on all 19 memories, the floorplan check and, on the RTL,
-  the four-state reset check pass. Flat timing across both levels fails on
-  the top's setup miss alone (-0.652 ns), and meets skew, insertion and hold;
-  `scan_en` in capture has +0.849 ns.
+- The first began from a clean checkout of 9cf6e7f.
+- The checkout moved to eda1a83 before the top's ECO. Only
+  `flow/common/eco.tcl` changed.
+- The last make redid every stage whose inputs had changed.
+
+- `fte_lane`: **SIGNOFF PASS** (29 checks). Its databases are
+  byte-identical to release 1.3's: setup +0.161 ns at slow, in `capture` on
+  `scan_en`, and +0.338 ns in the other modes; hold +0.027 ns.
+- `fte_top_taps`: **not signed off** (SIGNOFF OPEN).
+  - Setup misses by 0.171 ns at slow in `func`, `capture` and `bist`, on
+    22 of 9,510 endpoints (1.3: 0.641 ns on 31).
+  - The miss is now in the peak search's divider: `u_peak.remainder[1]` to
+    `remainder[19]`. The transform's multiplier paths meet.
+  - The miss stands in `signoff/pending` with its cause.
+  - The other 30 checks pass: frozen, DRC with the kit's main and extra
+    rules, LVS, gate simulation and static drop (VDD 0.941% against the
+    top's 1%).
+  - Hold is +0.028 ns at fast and +0.034 ns at slow (1.3: +0.007 ns).
+- Own checks on the final netlists and databases all pass but one: scan
+  through all 16 chains, March C- on all 19 memories, the floorplan check
+  and, on the RTL, the four-state reset check. Flat timing across both
+  levels fails on the top's setup miss alone (-0.184 ns). It meets skew
+  (0.528 ns), insertion and hold (+0.042 ns); `scan_en` in capture has
+  +0.851 ns.
+
+Release 1.3 (6bc7e42) mended two faults of release 1.2:
+
+- the ring node's framing after `ring_rst_n` inside a packet run (plan, RTL
+  freeze; bench test `ring_reset_run`);
+- the timing of `scan_en` into capture (runs/scan_enable.rst).
+
+It also made the new netlist routable at the top
+(runs/fte_top_route13.rst). All of this stands in 1.4.
 
 ![one VDD tap on the south edge, in its gap through the VSS strap](runs/fte_top_taps_gap.png)
 
@@ -55,34 +72,34 @@ Release 1.2 (commit 58ca595) is the last build in which both levels give
 SIGNOFF PASS; it has the ring node fault and leaves `scan_en` untimed.
 What the sign-off does not cover, and the weaknesses known, are under Open
 items below. The RTL is frozen as of commit 07eaeac, with four changes
-since (plan, RTL freeze). Releases 1.2, 1.1 and 1.0 and their figures are
-kept in runs/release.rst.
+since (plan, RTL freeze). Releases 1.3, 1.2, 1.1 and 1.0 and their figures
+are kept in runs/release.rst.
 
 ## Targets and results
 
-"Release" is the `make signoff` of release 1.3 from a clean checkout (the
-code of commit 6bc7e42), on the kit's own cell and SRAM views
-(runs/release.rst, runs/signoff.csv). The figures of releases 1.2, 1.1 and
-1.0 are in runs/release.rst; the rows below give 1.2's where they differ.
+"Release" is the `make signoff` of release 1.4 (the code of commit
+eda1a83), on the kit's own cell and SRAM views (runs/release.rst,
+runs/signoff.csv). The figures of releases 1.3, 1.2, 1.1 and 1.0 are in
+runs/release.rst; the rows below give 1.3's where they differ.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, release |
-| lane, full sign-off | SIGNOFF PASS | **PASS**, 29 passed (`--release` not run on this build; 1.2: PASS, 30 passed) | release |
+| lane, full sign-off | SIGNOFF PASS | **PASS**, 29 passed, databases byte-identical to 1.3's (`--release` not run on this build) | release |
 | lane setup and hold, every mode, three corners | 0 | setup +0.161 ns at slow in `capture` (`scan_en`, untimed in 1.2), +0.338 ns in the other modes; hold +0.027 ns | release |
 | lane electrical, DRC, LVS, routing, antennas, power | within limits, clean, clean, 0, none | pass, clean, clean, 0, none, 36.1 mW | release |
-| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **FAIL** on slack alone, 30 of 31 passed; the miss is listed in `signoff/pending` (1.2: PASS, 31 passed) | release |
-| top setup and hold, every mode, three corners | 0 | setup **-0.641 ns** at slow in `func`, `capture` and `bist`, 31 endpoints, 3.701 ns in all; hold +0.007 ns at slow, into the second transform memory (1.2: +0.033 and +0.025 ns) | release |
-| top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean with the kit's main and extra rules (862 rules), pass, pass, clean, pass, 200.4 mW (1.2: 199.4 mW) | release |
-| `scan_en` into capture, both levels | 0, settle time of three `clk` periods | lane +0.161 ns; flat across both levels +0.849 ns setup and +0.792 ns hold over 10,454 endpoints at slow (untimed in 1.2) | release, sign-off and flat timing |
+| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **OPEN** on slack alone, 30 of 31 passed; the miss is listed in `signoff/pending` (1.3: FAIL, the same 30 passed) | release |
+| top setup and hold, every mode, three corners | 0 | setup **-0.171 ns** at slow in `func`, `capture` and `bist`, 22 endpoints, 1.505 ns in all, in the peak search's divider; hold +0.028 ns at fast and +0.034 ns at slow (1.3: -0.641 ns on 31 endpoints, hold +0.007 ns) | release |
+| top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean with the kit's main and extra rules (862 rules), pass, pass, clean, pass, 200.4 mW | release |
+| `scan_en` into capture, both levels | 0, settle time of three `clk` periods | lane +0.161 ns; flat across both levels +0.851 ns setup and +0.795 ns hold at slow (1.3: +0.849 and +0.792 ns) | release, sign-off and flat timing |
 | ring reset inside a packet run | no register change, no response, nothing forwarded before an idle cycle | `ring_reset_run` passes, 16 release points over all four flits of a packet (fails on the 1.2 node) | `top:ring_reset_run`, release |
 | supply pins | five TopMetal2 taps a rail on each of the north and south edges | 20 of 20 shapes at the die edge (VDD 5/5, VSS 5/5 at north and south) | release, `scripts/check_floorplan.tcl` |
 | supply-tap ECO, metal only | no cell added, removed or moved | 0, 0, 0; no change on any layer below TopMetal2 (frozen, 16 of 16) | release, frozen check |
-| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.259%, VSS 1.094% (`scripts/ir_combined.py`; top 0.941% and 0.837% against its 1%, lane 0.066% and 0.039%; 1.2: 1.258% and 1.094%) | release |
-| core skew through the hierarchy | 0.6 ns | 0.529 ns at slow, 0.193 ns at fast, every mode (1.2: 0.415 and 0.156 ns) | release, flat timing |
-| insertion through the hierarchy | 5.1 ns | 3.024 ns at slow (1.2: 2.961 ns) | release, flat timing |
-| flat setup and hold, every mode | 0 | setup **-0.652 ns** at slow in `func`, `capture` and `bist` (32 endpoints, the top's miss), +1.902 ns at fast; hold +0.015 ns (1.2: +0.026 and +0.025 ns). The run in the release build, with the flat timing script of 6bc7e42, also failed its capture sessions on two timer warnings of its own `scan_en` search; the script was mended and run again on the same files | release, flat timing |
-| chained rebuffers | none on a failing or near-failing path | the top's global route took out 228 behind the first of their chains (1.2: 81); `make rebuffer-chains` was not run on this build | release |
+| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.259%, VSS 1.094% (`scripts/ir_combined.py`; top 0.941% and 0.837% against its 1%, lane 0.066% and 0.039%), as in 1.3 | release |
+| core skew through the hierarchy | 0.6 ns | 0.528 ns at slow, 0.193 ns at fast, every mode (1.3: 0.529 and 0.193 ns) | release, flat timing |
+| insertion through the hierarchy | 5.1 ns | 3.023 ns at slow (1.3: 3.024 ns) | release, flat timing |
+| flat setup and hold, every mode | 0 | setup **-0.184 ns** at slow in `func`, `capture` and `bist` (25 endpoints, the top's miss), +1.901 ns at fast; hold +0.042 ns at slow and +0.028 ns at fast (1.3: -0.652 ns on 32 endpoints, hold +0.015 ns) | release, flat timing |
+| chained rebuffers | none on a failing or near-failing path | the top's global route took out 228 behind the first of their chains, as in 1.3; `make rebuffer-chains` was not run on this build | release |
 | capture from `rst_n` | 0 | bound by one shift period, met | release, flat timing |
 | starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top 53.9% | release, `scripts/check_floorplan.tcl` |
 | die area | lane at most 1,055,000 um2, top at most 5,740,000 um2 | 1,043,764 um2, 5,686,990 um2 | release |
@@ -153,7 +170,7 @@ lane through global placement and holds it to the floorplan and scan targets
 --early`), runs the early sign-off on the top's synthesized netlist, the
 model check, a fresh run of the test case generators against the committed
 cases, and the four-state reset check. It ends with a line of the form
-`N passed, N failed`; the run on commit 6bc7e42 gave 27 passed, 0 failed
+`N passed, N failed`; the run on the records of release 1.4 (code of commit eda1a83) gave 27 passed, 0 failed
 beside other runs.
 
 ## Hand-off views
@@ -185,26 +202,34 @@ The lane gives SIGNOFF PASS; the top does not. `signoff/pending` holds the
 top's setup miss. What the sign-off and the own checks leave out, and the
 weaknesses known:
 
-- The top misses setup by 0.641 ns at slow on 31 endpoints, from
-  `u_xform.g_unit[1].first` through one 17 x 17 multiply into
-  `product_high_re`, about 30 cells. The last gate, a `nor2b_2`, drives
-  148 fF to the capture flop in 0.82 ns, and the capture clock comes about
-  0.28 ns before the launching one. On the new netlist the repair after the
-  tree ended at -0.749 ns, global route at -0.968 ns (1.2: -0.224 ns), and
-  the two ECO rounds at -0.838 and -0.652 ns (runs/fte_top_route13.rst).
-  Synthesis of the whole top came out different with the ring node change
-  (28,247 cells against 28,039). Ways not yet tried: placing or sizing that
-  last stage, an ECO that also buffers weak gates driving long wires, and
-  useful skew on the product registers.
+- The top misses setup by 0.171 ns at slow on 22 endpoints, all in the
+  peak search's divider, `u_peak.remainder` (runs/fte_top_eco14.rst).
+  - The divider's remainder is a loop. Its path runs from
+    `remainder[1]` through the 37-bit subtraction and its sign, then a
+    fanout tree of 0.6 ns, into the select of each bit.
+  - That is about 36 cells, of kinds that the kit offers in one or two
+    sizes.
+  - The path read -0.167 ns at detailed route, and the ECO's setup repair
+    finds no move on it.
+  - Synthesis of the whole top came out different with the ring node
+    change (28,247 cells against 28,039). The path met in release 1.2.
+- The divider's misses could be closed by useful skew: the registers that
+  miss have 1.4 ns or more to spare on the paths they launch. But they
+  already sit near the latest clock arrival of the top (2.91 to 2.98 ns at
+  slow), and the lanes' earliest sinks are at 2.495 ns. A delay cell on
+  their clocks took core skew to about 0.76 ns against the limit of 0.6 ns
+  (runs/fte_top_eco14.rst). Room for it would need the lanes clocked later,
+  which moves every lane port budget. Not tried: a fanout tree for the
+  divider's select, which takes 0.6 ns of the path, and a third ECO round.
 - The lane's setup margin is now set by `scan_en` in capture: +0.161 ns
-  through its seven-buffer tree. Hold is thin: +0.007 ns at slow at the top's
-  sign-off, from `u_xform.unit_parts` into the second transform memory,
-  +0.015 ns in flat timing and +0.027 ns in the lane.
+  through its seven-buffer tree. Hold is thin in the lane (+0.027 ns); at
+  the top it is +0.028 ns at fast and +0.034 ns at slow at sign-off and +0.042 ns in flat timing.
 - The new top's detailed routing took about 70 minutes and held at eight
   violations, seven of them on TopMetal2, for three iterations before it
   cleared them; TopMetal2 now has no global-route adjustment.
-- `--release` runs, `make views` and `make rebuffer-chains` were not run on
-  the release 1.3 build.
+- `--release` runs, `make views`, `make rebuffer-chains` and the flat timing
+  fault plants (`tests/flat_timing/faults.sh`) were not run on the release
+  1.4 build.
 - `remove_buffers` cannot run on a globally routed database here: it stops
   with a segmentation fault in the global router's net removal (OpenROAD
   26Q2). The flow unhooks the chained rebuffers by odb inside an
@@ -214,9 +239,9 @@ weaknesses known:
   were none.
 - The setup repair at global route still strings rebuffers; the flow takes
   them out after it rather than stopping the repair from making them.
-- The ECO's repair reads a net that it has edited without that net's
-  extracted parasitics, so its own slack is not the routed one; the second
-  ECO round on a fresh extraction is what shows the routed figure.
+- The ECO's setup repair reads a net that it has edited on placement
+  estimates, and its hold repair reads such a net without wire. Neither is
+  the routed figure; the second ECO round on a fresh extraction shows it.
 - The top's own static drop on `VDD` is 0.941% at full load against its
   limit of 1% (1.2: 0.941%), since the pins sit at the die edge at the end
   of 20 um stubs (runs/supply_taps.rst). The combined figure at 1.25 times
