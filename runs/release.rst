@@ -97,7 +97,8 @@ The ECO's rounds, extracted by the flow at slow:
 
 * First round: -0.184 ns, hold +0.043 ns. It buffered the ``nor2b_2`` and a
   ``nor2_2`` at their drivers, added 26 hold buffers and resized 3 cells.
-* Second round: -0.184 ns, hold +0.042 ns. Its setup repair found no move.
+* Second round: -0.184 ns, hold +0.042 ns. Its setup repair resized one
+  cell, which did not change the worst path.
 
 Against release 1.3 (-0.838 and -0.652 ns), the transform's multiplier
 paths now meet. The miss is in the peak search's divider, from
