@@ -104,8 +104,16 @@ module fte_peak (
   logic signed [36:0] denominator;
   logic [34:0]        magnitude;
   logic [35:0]        remainder;
-  logic [36:0]        remainder_doubled;
-  logic [36:0]        remainder_reduced;
+  logic [35:0]        remainder_doubled;
+  logic [35:0]        remainder_reduced;
+  // The divider decides each quotient bit one step ahead: quotient_bit holds
+  // whether twice the remainder reaches the denominator, and the next bit is
+  // read from both outcomes of the current step. The remainder's select then
+  // comes from a register, and the step's longest path is one comparison.
+  logic               quotient_bit;
+  logic               quotient_bit_next;
+  logic [38:0]        denominator_triple;
+  logic [37:0]        remainder_quadrupled;
   logic [5:0]         quotient;
   logic [6:0]         quotient_next;
   logic [2:0]         divide_count;
@@ -121,9 +129,14 @@ module fte_peak (
   logic [3:0]         multiply_count;
 
   assign magnitude = numerator[34] ? 35'(-numerator) : 35'(numerator);
-  assign remainder_doubled = {remainder, 1'b0};
-  assign remainder_reduced = remainder_doubled - denominator;
-  assign quotient_next = {quotient[5:0], ~remainder_reduced[36]};
+  assign remainder_doubled = {remainder[34:0], 1'b0};
+  assign remainder_reduced = remainder_doubled - denominator[35:0];
+  assign quotient_next = {quotient[5:0], quotient_bit};
+  // The remainder stays below the denominator, so the next step compares
+  // 2(2r - d) or 2(2r) with d, that is 4r with 3d or with d.
+  assign remainder_quadrupled = {remainder, 2'b00};
+  assign quotient_bit_next = quotient_bit ? ({1'b0, remainder_quadrupled} >= denominator_triple)
+                                          : (remainder_quadrupled >= 38'(denominator));
   assign delta = numerator[34] ? -{1'b0, delta_magnitude} : {1'b0, delta_magnitude};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,6 +155,8 @@ module fte_peak (
       numerator <= '0;
       denominator <= '0;
       remainder <= '0;
+      quotient_bit <= 1'b0;
+      denominator_triple <= '0;
       quotient <= '0;
       divide_count <= '0;
       flat <= 1'b0;
@@ -199,6 +214,7 @@ module fte_peak (
           flat <= denominator[36] || denominator == '0;
           delta_magnitude <= '0;
           remainder <= {magnitude, 1'b0};
+          denominator_triple <= 39'(denominator) + 39'({denominator, 1'b0});
           if (denominator[36] || denominator == '0) begin
             state <= OFFSET;
           end else begin
@@ -210,6 +226,7 @@ module fte_peak (
         LIMIT: begin
           quotient <= '0;
           divide_count <= '0;
+          quotient_bit <= {remainder, 1'b0} >= denominator;
           if ({1'b0, remainder} >= denominator) begin
             delta_magnitude <= 8'd128;
             state <= OFFSET;
@@ -220,7 +237,8 @@ module fte_peak (
 
         // 2|num| < den here, so the quotient has seven bits
         DIVIDE: begin
-          remainder <= remainder_reduced[36] ? remainder_doubled[35:0] : remainder_reduced[35:0];
+          remainder <= quotient_bit ? remainder_reduced : remainder_doubled;
+          quotient_bit <= quotient_bit_next;
           quotient <= quotient_next[5:0];
           divide_count <= divide_count + 3'd1;
           if (divide_count == 3'd6) begin
