@@ -132,13 +132,15 @@ Spectrum input
 A sample is transferred on a rising edge of ``clk`` where ``spec_valid`` and
 ``spec_ready`` are both high. A column is 512 samples, the last one marked by
 ``spec_last``. The source may hold ``spec_valid`` low for any number of
-cycles. ``spec_ready`` is low while the engine is in reset, while a column
+cycles. The source may withdraw or change a sample before it is taken. ``spec_ready`` is low while the engine is in reset, while a column
 waits for a free lane buffer, while the transform runs (about 560 cycles a
 column) and whenever ``CTRL.RUN`` is 0 at a column boundary.
 
 To keep the engine's rate of one column per 2,000 cycles, the source must
 average at least 0.4 samples per cycle over a column, because the port is
-closed for about 560 of those 2,000 cycles. A source that offers one sample
+closed for about 560 of those 2,000 cycles. This holds for resampler tables
+whose ``INDEX[k]`` is at most about k + 140. Outputs that wait for later
+samples lengthen the column by a cycle each. A source that offers one sample
 every two cycles meets this.
 
 Column length errors are handled so that the engine realigns on the next
@@ -433,7 +435,7 @@ on the way.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock and the top's synchronized core reset, resynchronized in the lane
+     - core clock and the top's synchronized core reset, resynchronized in the lane; the lane ignores its inputs at the first two rising ``clk`` edges after ``rst_n`` rises and takes them from the third
    * - ``test_mode``, ``scan_en``
      - in
      - 1, 1
@@ -487,9 +489,9 @@ Column transfer. The lane has two spectrum buffers, both free after reset.
 The top keeps a credit count for each lane, two after reset, takes one credit
 before it sends a column and gets it back with each ``in_credit`` pulse. A
 column is 512 ``in_wr_valid`` cycles, in sample order, with any gaps between
-them; the lane fills its buffers alternately. The start transfer follows the
-column's last sample by any number of cycles, and start transfers come in
-column order. The lane fits a buffer once it holds all 512 samples and the
+them; the lane fills its buffers alternately. The start transfer comes with
+the column's last sample or any number of cycles after it, and start
+transfers come in column order. The lane fits a buffer once it holds all 512 samples and the
 start transfer. It frees the buffer when the fit's result has been loaded into
 its result register.
 

@@ -137,7 +137,9 @@ act on the TAP as follows.
      - cleared
      - kept
 
-``trst_n`` asserts at once and is released through two ``tck`` flops. Note
+``trst_n`` asserts at once and is released through two ``tck`` flops. The
+controller leaves reset on the second rising ``tck`` edge after ``trst_n``
+rises and follows ``tms`` from the third. Note
 that ``rst_n`` clears ``test_mode`` but leaves the instruction as it was.
 After a core reset in scan mode the tester must load ``SCAN_MODE`` again,
 because ``test_mode`` is only set at an Update-IR.
