@@ -653,7 +653,7 @@ the lane and 99.5% and 99.2% at the top, with each exclusion's reason in the
 sign-off configuration. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-Four changes have been made since. The transform's complex multiply formed two
+Five changes have been made since. The transform's complex multiply formed two
 17 x 9 products and their sum in one cycle, which missed setup by 1.005 ns
 at slow in the top's full sign-off run of the flow of commit b21fb03. Each
 unit now registers its four partial products apart and sums them with the
@@ -694,6 +694,21 @@ foreign packet could be taken as a request of its own. The node now takes
 and forwards nothing until it has seen a cycle with ``ring_in_valid`` low
 (interface, Register ring). The top's bench test ``ring_reset_run`` fails on
 the node before the change and passes after it.
+
+The fifth change follows the top's sign-off run in the release build of
+commit eda1a83 (runs/release.rst), which missed setup by 0.171 ns at slow
+on 22 paths of the peak search's divider, ``u_peak.remainder[1]`` to
+``remainder[19]``. Each step ran through the 37-bit subtraction, then took
+its sign through a fanout tree to the select of all 36 remainder bits. The
+divider now decides each quotient bit one step ahead. A register
+(``quotient_bit``) holds whether twice the remainder reaches the
+denominator, and the remainder's select comes from it. Because the remainder
+stays below the denominator, the next bit compares four times the remainder
+with three times the denominator (after a subtraction) or with the
+denominator itself, and both comparisons run beside the step. Three times the
+denominator is loaded in CHECK. The outputs and their timing in cycles are
+unchanged, which ``tests/peak_divider`` proves against the previous module
+by induction.
 
 
 Releases 1.1 and 1.2 change no RTL. Release 1.2 closes the top's last

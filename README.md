@@ -11,6 +11,12 @@ TAP.
 
 ![fte_top with its four lanes, routed](runs/fte_top_taps_final.png)
 
+**The RTL on this branch has one change since release 1.4, and it has not
+been laid out.** The peak search's divider decides each quotient bit one
+step ahead, to remove release 1.4's setup miss (plan, RTL freeze). Its
+outputs and their timing in cycles are those of the previous divider, which
+`tests/peak_divider` proves by induction.
+
 **Release 1.4 is commit eda1a83, and its top is not signed off.** It
 changes only the ECO on the routed database, `flow/common/eco.tcl`
 (runs/fte_top_eco14.rst). The RTL, the constraints and every stage before
@@ -122,7 +128,7 @@ outlines of both levels are in the plan (Measured outline).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top and lane testbenches, the reference model `fte_model_pkg` |
 | `tests/cases/` | generated test inputs and their generator, with the model's Python reference |
-| `tests/four_state/`, `tests/faults/`, `tests/scan/`, `tests/mbist/` | the project's own checks |
+| `tests/four_state/`, `tests/faults/`, `tests/scan/`, `tests/mbist/`, `tests/peak_divider/` | the project's own checks |
 | `constraints/` | SDC for each level, selecting the mode by `SIGNOFF_MODE` |
 | `flow/` | OpenROAD stage scripts (`common/`, and setup, floorplan, power grid and clock files per level) |
 | `eco/` | the supply-tap ECO of release 1.1, run by make on a copy of the 1.0 top |
@@ -169,7 +175,7 @@ lane through global placement and holds it to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`) and to its constraints (`signoff run
 --early`), runs the early sign-off on the top's synthesized netlist, the
 model check, a fresh run of the test case generators against the committed
-cases, and the four-state reset check. It ends with a line of the form
+cases, the four-state reset check and the peak divider's proof. It ends with a line of the form
 `N passed, N failed`; the run on the records of release 1.4 (code of commit eda1a83) gave 27 passed, 0 failed
 beside other runs.
 
