@@ -228,6 +228,61 @@ proc stronger_master {name} {
   return $best
 }
 
+# The late arrival of clk at a pin at the slow corner, in seconds
+proc late_clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock ne "clk"} continue
+    if {$latest eq "" || [$path arrival] > $latest} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# The tree balances the lanes on placement estimates, and routed they can
+# come apart: in the top's build of commit 8fa5c04 the lanes' clk pins were
+# reached at 1.050, 1.058, 1.083 and 1.119 ns at slow, and flat core skew
+# came to 0.615 ns against 0.6. A lane's clock tap is sized down, one drive
+# at a time, while its pin stays no later than the latest lane pin; from
+# buf_16 to buf_8 adds about 40 ps. Returns tap and master pairs.
+proc lane_clock_taps {} {
+  set taps {}
+  foreach lane [get_cells -quiet -filter "ref_name == fte_lane" *] {
+    set pin [get_full_name $lane]/clk
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    dict set taps [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  if {[dict size $taps] < 2} {
+    return {}
+  }
+  set target [tcl::mathfunc::max {*}[lmap pin [dict values $taps] {late_clock_arrival $pin}]]
+  set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+  set chosen {}
+  dict for {tap pin} $taps {
+    set original [get_property [get_cells $tap] ref_name]
+    set master $original
+    foreach size [lrange $sizes [expr {[lsearch $sizes $original] + 1}] end] {
+      replace_cell $tap $size
+      if {[late_clock_arrival $pin] > $target} break
+      set master $size
+    }
+    replace_cell $tap $original
+    if {$master ne $original} {
+      dict set chosen $tap $master
+      puts [format "eco: lane clock tap %s %s -> %s (clk pin %.3f ns, latest lane pin %.3f ns)" $tap $original $master \
+        [expr {[late_clock_arrival $pin] * 1e9}] [expr {$target * 1e9}]]
+    }
+  }
+  return $chosen
+}
+
 # Drivers and nets to mend, read on scaled parasitics before any edit
 # so that the true ones can be read again over the same netlist
 foreach corner $corners {
@@ -238,10 +293,11 @@ read_level_parasitics eco_limits
 lassign [limit_repairs [limit_violators]] eco_drivers eco_buffer_nets
 read_level_parasitics droute_extracted
 puts "eco: [dict size $eco_drivers] drivers to size up and [dict size $eco_buffer_nets] nets to buffer"
+set eco_lane_taps [lane_clock_taps]
 
 set eco_round 0
 while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] > 0 || [dict size $eco_drivers] > 0
-                                    || [dict size $eco_buffer_nets] > 0)} {
+                                    || [dict size $eco_buffer_nets] > 0 || [dict size $eco_lane_taps] > 0)} {
   incr eco_round
   puts "eco round $eco_round: $eco_violations violating endpoints"
   set before [placement_snapshot]
@@ -259,7 +315,7 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   set_dont_use $eco_design_dont_use
   move_far_buffers [far_buffers]
   buffer_far_loads [far_loads]
-  dict for {name master} $eco_drivers {
+  dict for {name master} [dict merge $eco_drivers $eco_lane_taps] {
     replace_cell $name $master
   }
   set buffer_count 0
@@ -271,6 +327,7 @@ while {$eco_round < $eco_rounds && ([set eco_violations [violating_endpoints]] >
   }
   set eco_drivers {}
   set eco_buffer_nets {}
+  set eco_lane_taps {}
   repair_design
   unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
