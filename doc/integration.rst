@@ -618,22 +618,21 @@ them.
 Sign-off
 --------
 
-In the release 1.4 build the lane is signed off and the top is not. The
-lane's sign-off run (``signoff/fte_lane.toml``) gives SIGNOFF PASS with 29
-checks, on the kit's own cell and SRAM views. The top's run on the
-supply-tap database (``signoff/fte_top_taps.toml``) misses setup by
-0.171 ns at slow in ``func``, ``capture`` and ``bist``, on 22 endpoints
-inside the peak search's divider, and passes its 30 other checks. The last top
-that gives SIGNOFF PASS is that of release 1.2. The top's run holds the
-cells, logic, outline, signal pins and every layer below TopMetal2 to those
-of the top before the supply-tap change. Flat timing across both levels
-meets hold, skew and insertion in every mode at slow and fast, and misses
-setup at slow by 0.184 ns on the same paths. Setup is +0.161 ns at slow in
-the lane (``capture``, on ``scan_en``). Hold is +0.028 ns at fast and +0.034 ns at slow in
-the top's run, +0.042 ns in flat timing and +0.027 ns in the lane: a chip
-that adds its own derates or uncertainty on top of these should time the
-block flat. DRC of the handed-off GDS runs the kit's main and extra rules
-(862 KLayout rules).
+In the release 1.5 build both levels give SIGNOFF PASS. The lane's sign-off
+run (``signoff/fte_lane.toml``) gives SIGNOFF PASS with 29 checks, and the
+top's run on the supply-tap database (``signoff/fte_top_taps.toml``)
+SIGNOFF PASS with 31 checks, on the kit's own cell and SRAM views. The top's
+run holds the cells, logic, outline, signal pins and every layer below
+TopMetal2 to those of the top before the supply-tap change. Flat timing
+across both levels meets setup, hold, skew and insertion in every mode at
+slow and fast. Setup is +0.005 ns at slow in the top's run, +0.004 ns flat,
+and +0.161 ns in the lane (``capture``, on ``scan_en``). Hold is +0.022 ns
+at fast and +0.043 ns at slow in the top's run, +0.022 ns flat and
++0.027 ns in the lane. A chip that adds its own derates or uncertainty on
+top of these should time the block flat. DRC of the handed-off GDS runs the
+kit's main and extra rules (862 KLayout rules). The top's starting
+utilization, 54.51% of its own area, is 0.01 point over the project's
+half-point tolerance around 54%.
 
 What the sign-off leaves out:
 

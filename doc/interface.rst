@@ -132,9 +132,10 @@ Spectrum input
 A sample is transferred on a rising edge of ``clk`` where ``spec_valid`` and
 ``spec_ready`` are both high. A column is 512 samples, the last one marked by
 ``spec_last``. The source may hold ``spec_valid`` low for any number of
-cycles. The source may withdraw or change a sample before it is taken. ``spec_ready`` is low while the engine is in reset, while a column
-waits for a free lane buffer, while the transform runs (about 560 cycles a
-column) and whenever ``CTRL.RUN`` is 0 at a column boundary.
+cycles. The source may withdraw or change a sample before it is taken.
+``spec_ready`` is low while the engine is in reset, while a column waits for
+a free lane buffer, while the transform runs (about 560 cycles a column) and
+whenever ``CTRL.RUN`` is 0 at a column boundary.
 
 To keep the engine's rate of one column per 2,000 cycles, the source must
 average at least 0.4 samples per cycle over a column, because the port is

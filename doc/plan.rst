@@ -501,10 +501,10 @@ of half a point.
    * - ``fte_top``
      - 3,365.76 x 1,689.66 um (5.687 mm2)
      - 3,357.12 x 1,682.10 um (5.647 mm2)
-     - 53.8% of the own area (1,471,954 um2) at floorplan (target 54%;
-       release build of cd0056b, 54.0% on the netlist before the third RTL
-       change),
-       with 528,284 um2 of cells and 266,081 um2 of SRAMs
+     - 54.51% of the own area (1,471,954 um2) at floorplan in the release
+       1.5 build, over the target of 54% within half a point, with
+       536,277 um2 of cells and 266,081 um2 of SRAMs (53.8% in the release
+       build of cd0056b, 54.0% on the netlist before the third RTL change)
 
 Clock tree
 ----------
@@ -708,7 +708,9 @@ with three times the denominator (after a subtraction) or with the
 denominator itself, and both comparisons run beside the step. Three times the
 denominator is loaded in CHECK. The outputs and their timing in cycles are
 unchanged, which ``tests/peak_divider`` proves against the previous module
-by induction.
+by induction. In the release 1.5 build (runs/release.rst) the divider's
+worst endpoint, ``u_peak.remainder[30]``, has +0.16 ns at slow, and the
+netlist holds 28,881 cells, 634 more than before.
 
 
 Releases 1.1 and 1.2 change no RTL. Release 1.2 closes the top's last

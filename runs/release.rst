@@ -1,3 +1,160 @@
+Release build of commit 914d470 (release 1.5)
+=============================================
+
+Release 1.5 changes the peak search's divider (commit 74f7dcb, plan, RTL
+freeze) and adds a step to the ECO that sizes down the clock taps of lanes
+reached early (commit 914d470). runs/fte_top_divider15.rst gives the
+development build that led to both.
+
+The repository was cloned afresh at commit 8fa5c04 into an empty folder,
+with ``build`` linked to an empty cache folder, and built by::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--record
+
+The make started at 01:43:11. The checkout moved twice while the top was in
+detailed routing:
+
+* to d8836aa at 04:04:08, which empties ``signoff/pending``;
+* to 914d470 at 04:13:30, which changes ``flow/common/eco.tcl`` alone.
+
+The top's stages from the ECO on therefore ran on 914d470. The lane's ECO
+rounds had run on 8fa5c04's script. The new step does nothing at the lane,
+which has no lane instances, and a rerun of the lane's first round on
+914d470's script gave a byte-identical database. The make ended with exit
+status 2 at 05:48:43 (the log's last write): the top's floorplan check failed inside ``make
+own-final``, which stopped it before flat timing. ``make flat-timing`` then
+ran on the same build.
+
+* The lane's databases after both ECO rounds are byte-identical to
+  releases 1.3 and 1.4.
+* The top's databases up to ``hold_capture.odb``, and its ``droute.odb``,
+  are byte-identical to those of the development build of 8fa5c04.
+  ``groute.odb`` differs in its bytes, with an identical log, as it did
+  between releases 1.3 and 1.4.
+
+Both sign-off runs wrote their figures to ``runs/signoff.csv``
+(``--record``). No ``--release`` run was made on this build.
+
+Lane
+----
+
+``signoff run signoff/fte_lane.toml --record``: **SIGNOFF PASS**, 29
+checks, with the figures of releases 1.3 and 1.4 (setup +0.161 ns at slow
+in capture on ``scan_en``, hold +0.027 ns, 36.1 mW). Its bench runs the top's
+testbench with the new divider.
+
+Top with supply taps
+--------------------
+
+``signoff run signoff/fte_top_taps.toml --record`` on the ECO's database:
+**SIGNOFF PASS**, 31 checks::
+
+    PASS  frozen       16 of 16 items passed, 291 s
+    PASS  slack        84 of 84 items passed, 458 s
+    PASS  lvs          12 of 12 items passed, 2080 s
+    PASS  drc          3 of 3 items passed, 2937 s
+    PASS  ir           2 of 2 items passed, 2954 s
+    PASS  gatesim      24 of 24 items passed, 2988 s
+    PASS  mutants      2 of 2 items passed, 3426 s
+    SIGNOFF PASS fte_top_taps: 31 passed; not applicable: rebuilt, faults, record
+
+Setup is +0.005 ns at slow, on ``u_xform.unit_sum[68]`` (1.4: -0.171 ns on
+22 endpoints of the divider). Hold is +0.022 ns at fast, on
+``u_xform.g_memory[1]`` A_DIN[21], and +0.043 ns at slow (1.4: +0.028 and
++0.034 ns).
+
+Other figures:
+
+* power 199.9 mW at full load;
+* static drop 0.941% (VDD) and 0.837% (VSS), against the top's 1%;
+* cell area 653,327 um2;
+* cells added, removed and moved: 0, against the ECO's start;
+* DRC with the kit's main and extra rules (862) clean;
+* coverage 99.5% of lines and 99.3% of branches;
+* mutants 96.7% and 80.0% in control.
+
+Combined static drop at 1.25 times full load (``scripts/ir_combined.py``
+on both runs), against a limit of 2%:
+
+* VDD: 0.941% + 0.066% = 1.258%;
+* VSS: 0.837% + 0.039% = 1.094%.
+
+The ECO's rounds, extracted by the flow at slow:
+
+* First round: +0.002 ns, hold +0.053 ns at slow and +0.011 ns at fast. It
+  took the clock taps of lanes 0 and 1 to ``buf_8``, mended 21 drivers and
+  8 nets over a slew or capacitance limit, moved 11 buffers next to their
+  drivers, buffered five weak drivers, added seven hold buffers and sized up
+  eight cells in setup repair.
+* Second round: +0.004 ns, hold +0.054 ns at slow and +0.022 ns at fast. It
+  sized up one driver and buffered one net over their limits, with no
+  endpoint violating.
+
+The divider's worst endpoint is ``u_peak.remainder[30]``, at +0.16 ns in
+the flow's extraction (release 1.4: -0.184 ns at ``remainder[19]``).
+
+Own checks
+----------
+
+``make own-final`` in the same build:
+
+* Scan passes through all 16 chains (top 1,074, 1,073, 1,073 and 1,073
+  flops with 16 lockup latches, lane 515 each). The simulation agrees with
+  the map regenerated from these netlists, which ``doc/test_access_tables.rst``
+  now holds.
+* March C- passes on all 19 memories (``MBIST_STATUS`` 0xD555555555).
+* The four-state reset check and the lane's floorplan check pass.
+* The top's floorplan check fails on utilization alone::
+
+    utilization    54.5% of 1471954 um2 (target 54% within 0.5 points)                  FAIL
+
+  The cells and SRAMs take 802,358 um2 of the top's own area of
+  1,471,954 um2, that is 54.51% (release 1.4: 793,491 um2, 53.91%). The
+  outline is that of the frozen netlist, and the divider's change added
+  about 8,900 um2.
+
+``make flat-timing`` afterwards, on the same build, passes:
+
+.. list-table:: Flat timing, release 1.5 build
+   :header-rows: 1
+
+   * - mode
+     - setup at slow
+     - setup at fast
+     - hold
+     - ``scan_en`` setup, hold (capture, slow)
+   * - func, bist
+     - +0.004 ns
+     - +1.850 ns
+     - +0.054 ns slow, +0.022 ns fast
+     -
+   * - capture
+     - +0.004 ns
+     - +1.850 ns
+     - +0.054 ns slow, +0.022 ns fast
+     - +0.775 ns, +0.684 ns
+   * - shift
+     - +3.983 ns
+     - +4.460 ns
+     - +0.054 ns slow, +0.022 ns fast
+     -
+
+Skew is 0.581 ns at slow and 0.213 ns at fast, against the limit of
+0.6 ns. Insertion is 3.054 ns at slow.
+
+``make rebuffer-chains`` on the same build finds no chained rebuffer in
+either level's global-route or final database (top 518 rebuffers, lane
+261). The top's global route took out 82 behind the first of their chains.
+``make views`` wrote all 26 hand-off views into ``build/views`` without
+error. ``tests/flat_timing/faults.sh`` catches all five of its planted
+faults on this build's files::
+
+    caught: missing_file (FAIL: missing inputs)
+    caught: spef_nets (func slow_1p08V_125C: 5 nets without parasitics)
+    caught: clock_delay (func slow_1p08V_125C: clk skew 2.102 ns in u_lane0, limit 0.6)
+    caught: sdc_warning (func slow_1p08V_125C: sdc: 2 message lines)
+    caught: scan_enable_settle (capture slow_1p08V_125C: scan_en setup slack -7.558 ns)
+
 Release build of commit eda1a83 (release 1.4)
 =============================================
 

@@ -389,3 +389,39 @@ area after the stage, macros aside.
      - 0
      - 0
      - 648,252
+   * - top development build of 8fa5c04 (runs/fte_top_divider15.rst)
+     - fte_top_taps, 74f7dcb, flow 8fa5c04
+     - routed, two ECO rounds, supply-tap ECO; sign-off of slack alone passes but for the stale pending row; flat timing fails on core skew (0.615 ns)
+     - +0.004 (flow, after the ECO), +0.005 (sign-off); -0.809 at detailed route
+     - 0
+     - +0.022 (fast), +0.054 (slow)
+     - 0
+     - 0
+     - 653,371
+   * - eco_lane_taps_trial, first ECO round with the lane clock taps on that build's droute.odb, 6 threads (runs/fte_top_divider15.rst)
+     - fte_top, 74f7dcb, flow 914d470
+     - first ECO round, extracted; byte-identical to the release 1.5 build's first round at 8 threads
+     - +0.002
+     - 0
+     - +0.011 (fast), +0.053 (slow)
+     - 0
+     - 0
+     -
+   * - channel_trial, channels of 39.84 um (runs/fte_top_divider15.rst)
+     - fte_top, 74f7dcb, flow 914d470 with the wider channels
+     - stopped in placement on the supply check (PSM-0069, Metal1 rails between the transform memories unconnected)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.5, release build of 914d470 (runs/release.rst)
+     - fte_top_taps, 74f7dcb, flow 914d470
+     - routed, two ECO rounds, supply-tap ECO, SIGNOFF PASS (31 checks), DRC with the extra rules clean; lane SIGNOFF PASS (29), byte-identical to 1.4's; own floorplan check fails on utilization (54.51%)
+     - +0.004 (second ECO round), +0.005 (sign-off)
+     - 0
+     - +0.022 (fast), +0.043 (slow)
+     - 0
+     - 0
+     - 653,327

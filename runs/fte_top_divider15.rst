@@ -1,0 +1,139 @@
+Top with the look-ahead divider, and the lanes' clock taps
+==========================================================
+
+Release 1.4 missed setup at the top by 0.171 ns at slow, on 22 endpoints of
+the peak search's divider (runs/release.rst). Each path ran from a
+remainder bit through the 37-bit subtraction (about 6.1 ns), then took the
+sign through a fanout tree of 0.6 ns to the select of all 36 remainder bits.
+The ECO found no move on it. Commit 74f7dcb changes the RTL instead (plan,
+RTL freeze): a register now holds the next quotient bit, the select reads
+that register, and the next bit is compared beside the step.
+``tests/peak_divider`` proves that the outputs and their timing in cycles
+are unchanged.
+
+Development build of 8fa5c04
+----------------------------
+
+The build folder was a copy of the release 1.4 build, so the lane's
+databases were release 1.4's (byte-identical to 1.3's). ``make top-taps
+THREADS=8`` redid the top from synthesis. Synthesis gave 28,881 cells
+(1.4: 28,247) and 4,353 flops.
+
+.. list-table:: Top, slow corner, functional mode
+   :header-rows: 1
+
+   * - stage
+     - release 1.4
+     - 8fa5c04
+   * - placement
+     - +0.026 ns
+     - +0.170 ns
+   * - global route, before repair
+     - -1.791 ns (``u_peak.remainder[15]``)
+     - -1.623 ns
+   * - global route, end
+     - -0.968 ns
+     - -0.413 ns (``u_xform.g_unit[1].product_high_re[24]``)
+   * - detailed route, extracted
+     - -0.781 ns
+     - -0.809 ns (``u_xform.g_unit[2].operand[9]``)
+   * - first ECO round, extracted
+     - -0.184 ns
+     - +0.002 ns, hold +0.053 ns (slow), +0.009 ns (fast)
+   * - supply-tap ECO, extracted
+     - -0.184 ns
+     - +0.004 ns, hold +0.054 ns (slow), +0.022 ns (fast)
+
+The detailed route's worst path ran from ``u_xform.transform_active``
+through a string of ``buf_1`` and ``buf_2`` cells that placement had
+left on a long net. The first ECO round sized eight of them up and buffered
+five weak drivers, and its setup repair read +0.040 ns. The divider's
+worst endpoint is now ``u_peak.remainder[30]`` at +0.16 ns
+(``quotient_bit`` +0.52 ns).
+
+A sign-off run of the slack check alone on this build's supply-tap
+database read::
+
+    FAIL  slack        84 of 85 items passed, 144 s
+            fail pending/setup/*/slow_1p08V_125C: nothing fails under the pending row fte_top_taps:slack:setup/*/slow_1p08V_125C: remove the row
+    figures: period_ns=8.333 setup_slack_ns=0.004839 hold_slack_ns=0.021739
+
+The row was removed (commit d8836aa).
+
+Flat timing failed on core skew alone::
+
+    func     slow_1p08V_125C  0.004     0           0.054    0   ...   3.054         0.615    0.207        0.240   ...   FAIL
+    func slow_1p08V_125C: flat clk skew 0.615 ns, limit 0.6
+
+Release 1.4 read 0.528 ns. The earliest register was lane 0's at 2.439 ns
+(1.4: 2.495 ns) and the latest the transform's at 3.054 ns (1.4: 3.023 ns).
+The top's tree is the same script, and its padding balanced the lanes
+identically on placement estimates (2.342 ns at each lane group in both
+builds). Routed, the lanes' clk pins came apart:
+
+.. list-table:: Late arrival of clk at each lane's pin, slow corner
+   :header-rows: 1
+
+   * - lane
+     - release 1.4
+     - 8fa5c04
+     - 8fa5c04, taps of lanes 0 and 1 at ``buf_8``
+   * - 0
+     - 1.108 ns
+     - 1.050 ns
+     - 1.090 ns
+   * - 1
+     - 1.112 ns
+     - 1.058 ns
+     - 1.097 ns
+   * - 2
+     - 1.119 ns
+     - 1.083 ns
+     - 1.083 ns
+   * - 3
+     - 1.118 ns
+     - 1.119 ns
+     - 1.119 ns
+
+The branch from ``lane_clock_root`` to the pair buffer of lanes 0 and 1 took
+0.305 ns against 0.358 ns in release 1.4.
+
+The lanes' clock taps
+---------------------
+
+Commit 914d470 gives the ECO a step for this. Before its first round each
+lane's clock tap (a ``buf_16`` beside the lane's clk pin) is sized down,
+one drive at a time, while the lane's pin stays no later than the latest
+lane pin. On the slow corner's extraction a ``buf_8`` adds about 40 ps and a
+``buf_4`` about 165 ps. On this build the step took lanes 0 and 1 to
+``buf_8`` and left lanes 2 and 3 alone (lane 2 at ``buf_8`` would reach
+1.124 ns, past lane 3). The resized taps' nets are routed again with the
+round's other edits.
+
+A trial of the first round with the step (6 threads, from this build's
+``droute.odb``) ended at +0.002 ns, hold +0.053 ns at slow and +0.011 ns at
+fast, as without it. The lanes' pins then spread over 36 ps instead of
+69 ps, and lane 2's earliest register becomes the flat minimum, at about
+2.472 ns. The release 1.5 build (runs/release.rst) ran the step in its ECO,
+and its flat timing reads core skew at 0.581 ns at slow.
+
+Not done: the tree's padding still balances on placement estimates, so a
+later layout can come apart in the same way. The ECO step mends only lanes
+that arrive early, and never speeds up a late one.
+Wider channels
+--------------
+
+The release 1.5 build's floorplan check failed on the top's starting
+utilization, 54.51% of its own area against 54% within half a point
+(runs/release.rst). A trial widened each of the three channels by one
+0.48 um track, to 39.84 um, which would give 54.4%. It started from the
+development build's folder and stopped in placement::
+
+    [WARNING PSM-0038] Unconnected shape on net VDD at (1670.400um, 1685.660um) - (1696.800um, 1686.100um), layer: Metal1.
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The core grew by 1.44 um, so its centre, and with it the gap between the
+two transform memories, moved 0.72 um east. The TopMetal1 straps keep
+their pitch of 60 um from the core's west edge, and the Metal1 rails in the
+gap, which end 1 um short of the strap at x = 1,697.8 um, no longer reach
+it. The trial was not taken further. The floorplan of release 1.5 stands.

@@ -11,57 +11,42 @@ TAP.
 
 ![fte_top with its four lanes, routed](runs/fte_top_taps_final.png)
 
-**The RTL on this branch has one change since release 1.4, and it has not
-been laid out.** The peak search's divider decides each quotient bit one
-step ahead, to remove release 1.4's setup miss (plan, RTL freeze). Its
-outputs and their timing in cycles are those of the previous divider, which
-`tests/peak_divider` proves by induction.
+**Release 1.5 is commit 914d470. Both levels give SIGNOFF PASS, but one of
+the project's own checks fails, so the design is not signed off: the top's
+starting utilization is 54.51% of its own area, 0.01 point over the
+half-point tolerance around 54%.** The miss stands in `signoff/pending`.
+Release 1.5 changes two things since 1.4:
 
-**Release 1.4 is commit eda1a83, and its top is not signed off.** It
-changes only the ECO on the routed database, `flow/common/eco.tcl`
-(runs/fte_top_eco14.rst). The RTL, the constraints and every stage before
-the ECO are those of release 1.3:
+- The peak search's divider decides each quotient bit one step ahead (plan,
+  RTL freeze). This removes release 1.4's setup miss: the divider's worst
+  endpoint now has +0.16 ns at slow. Its outputs and their timing in cycles
+  are unchanged, which `tests/peak_divider` proves by induction. The new
+  logic is what took the starting utilization over its tolerance.
+- The ECO sizes down the clock tap of a lane whose routed `clk` pin is
+  reached early (runs/fte_top_divider15.rst). On this layout the lanes' pins
+  had come 69 ps apart, and flat core skew read 0.615 ns without the step.
 
-- Pin swaps are now routed again. The ECO had routed again only the nets
-  of new, resized or moved cells, so release 1.3's swapped pins kept their
-  old wires.
-- A gate of drive 2 or less whose one load, not a buffer, stands over
-  100 um away on a setup-violating path gets a `buf_8` beside it. In 1.3 a
-  `nor2b_2` drove 500 um into a multiplier product register in 0.82 ns.
-- Setup repair reads the nets that it changes on placement estimates, where
-  it had read them with no wire at all. Hold repair runs first and keeps
-  the old reading, which errs the safe way.
-- Setup repair makes no pin swaps. Routed, they came out as losses.
-- A useful-skew step closed setup in a trial. It broke the core skew limit
-  (about 0.76 ns against 0.6 ns) and was taken out.
-
-Three runs of `make signoff` (THREADS=8, `--record`) in one build folder
-made release 1.4 (runs/release.rst):
-
-- The first began from a clean checkout of 9cf6e7f.
-- The checkout moved to eda1a83 before the top's ECO. Only
-  `flow/common/eco.tcl` changed.
-- The last make redid every stage whose inputs had changed.
+One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
+8fa5c04 made release 1.5 (runs/release.rst). The checkout moved to 914d470
+while the top was in detailed routing, for the pending file and the ECO
+step. The lane's ECO rounds had already run, and their first round on
+914d470's script is byte-identical.
 
 - `fte_lane`: **SIGNOFF PASS** (29 checks). Its databases are
-  byte-identical to release 1.3's: setup +0.161 ns at slow, in `capture` on
-  `scan_en`, and +0.338 ns in the other modes; hold +0.027 ns.
-- `fte_top_taps`: **not signed off** (SIGNOFF OPEN).
-  - Setup misses by 0.171 ns at slow in `func`, `capture` and `bist`, on
-    22 of 9,510 endpoints (1.3: 0.641 ns on 31).
-  - The miss is now in the peak search's divider: `u_peak.remainder[1]` to
-    `remainder[19]`. The transform's multiplier paths meet.
-  - The miss stands in `signoff/pending` with its cause.
-  - The other 30 checks pass: frozen, DRC with the kit's main and extra
-    rules, LVS, gate simulation and static drop (VDD 0.941% against the
-    top's 1%).
-  - Hold is +0.028 ns at fast and +0.034 ns at slow (1.3: +0.007 ns).
-- Own checks on the final netlists and databases all pass but one: scan
-  through all 16 chains, March C- on all 19 memories, the floorplan check
-  and, on the RTL, the four-state reset check. Flat timing across both
-  levels fails on the top's setup miss alone (-0.184 ns). It meets skew
-  (0.528 ns), insertion and hold (+0.042 ns); `scan_en` in capture has
-  +0.851 ns.
+  byte-identical to releases 1.3 and 1.4: setup +0.161 ns at slow, in
+  `capture` on `scan_en`, and +0.338 ns in the other modes; hold
+  +0.027 ns.
+- `fte_top_taps`: **SIGNOFF PASS** (31 checks).
+  - Setup +0.005 ns at slow, hold +0.022 ns at fast and +0.043 ns at
+    slow.
+  - DRC with the kit's main and extra rules, LVS, gate simulation and
+    static drop (VDD 0.941% against the top's 1%) pass.
+- Own checks on the final netlists and databases: scan through all 16
+  chains, March C- on all 19 memories, the four-state reset check, and flat
+  timing across both levels (setup +0.004 ns, hold +0.022 ns, skew 0.581 ns,
+  `scan_en` in capture +0.775 ns) pass. The top's floorplan check fails on
+  utilization alone. It stopped `make own-final` before flat timing, which
+  then ran on its own.
 
 Release 1.3 (6bc7e42) mended two faults of release 1.2:
 
@@ -70,49 +55,47 @@ Release 1.3 (6bc7e42) mended two faults of release 1.2:
 - the timing of `scan_en` into capture (runs/scan_enable.rst).
 
 It also made the new netlist routable at the top
-(runs/fte_top_route13.rst). All of this stands in 1.4.
+(runs/fte_top_route13.rst). All of this stands in 1.5.
 
 ![one VDD tap on the south edge, in its gap through the VSS strap](runs/fte_top_taps_gap.png)
 
-Release 1.2 (commit 58ca595) is the last build in which both levels give
-SIGNOFF PASS; it has the ring node fault and leaves `scan_en` untimed.
 What the sign-off does not cover, and the weaknesses known, are under Open
-items below. The RTL is frozen as of commit 07eaeac, with four changes
-since (plan, RTL freeze). Releases 1.3, 1.2, 1.1 and 1.0 and their figures
-are kept in runs/release.rst.
+items below. The RTL is frozen as of commit 07eaeac, with five changes
+since (plan, RTL freeze). Releases 1.4, 1.3, 1.2, 1.1 and 1.0 and their
+figures are kept in runs/release.rst.
 
 ## Targets and results
 
-"Release" is the `make signoff` of release 1.4 (the code of commit
-eda1a83), on the kit's own cell and SRAM views (runs/release.rst,
-runs/signoff.csv). The figures of releases 1.3, 1.2, 1.1 and 1.0 are in
-runs/release.rst; the rows below give 1.3's where they differ.
+"Release" is the `make signoff` of release 1.5 (the code of commit
+914d470), on the kit's own cell and SRAM views (runs/release.rst,
+runs/signoff.csv). The figures of releases 1.4, 1.3, 1.2, 1.1 and 1.0 are
+in runs/release.rst; the rows below give 1.4's where they differ.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, release |
-| lane, full sign-off | SIGNOFF PASS | **PASS**, 29 passed, databases byte-identical to 1.3's (`--release` not run on this build) | release |
+| lane, full sign-off | SIGNOFF PASS | **PASS**, 29 passed, databases byte-identical to 1.3's and 1.4's (`--release` not run on this build) | release |
 | lane setup and hold, every mode, three corners | 0 | setup +0.161 ns at slow in `capture` (`scan_en`, untimed in 1.2), +0.338 ns in the other modes; hold +0.027 ns | release |
 | lane electrical, DRC, LVS, routing, antennas, power | within limits, clean, clean, 0, none | pass, clean, clean, 0, none, 36.1 mW | release |
-| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **OPEN** on slack alone, 30 of 31 passed; the miss is listed in `signoff/pending` (1.3: FAIL, the same 30 passed) | release |
-| top setup and hold, every mode, three corners | 0 | setup **-0.171 ns** at slow in `func`, `capture` and `bist`, 22 endpoints, 1.505 ns in all, in the peak search's divider; hold +0.028 ns at fast and +0.034 ns at slow (1.3: -0.641 ns on 31 endpoints, hold +0.007 ns) | release |
-| top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean with the kit's main and extra rules (862 rules), pass, pass, clean, pass, 200.4 mW | release |
-| `scan_en` into capture, both levels | 0, settle time of three `clk` periods | lane +0.161 ns; flat across both levels +0.851 ns setup and +0.795 ns hold at slow (1.3: +0.849 and +0.792 ns) | release, sign-off and flat timing |
+| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **PASS**, 31 checks (1.4: OPEN on slack alone) | release |
+| top setup and hold, every mode, three corners | 0 | setup +0.005 ns at slow (`u_xform.unit_sum[68]`); hold +0.022 ns at fast and +0.043 ns at slow (1.4: setup -0.171 ns on 22 endpoints of the peak search's divider, hold +0.028 ns) | release |
+| top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean with the kit's main and extra rules (862 rules), pass, pass, clean, pass, 199.9 mW | release |
+| `scan_en` into capture, both levels | 0, settle time of three `clk` periods | lane +0.161 ns; flat across both levels +0.775 ns setup and +0.684 ns hold at slow (1.4: +0.851 and +0.795 ns) | release, sign-off and flat timing |
 | ring reset inside a packet run | no register change, no response, nothing forwarded before an idle cycle | `ring_reset_run` passes, 16 release points over all four flits of a packet (fails on the 1.2 node) | `top:ring_reset_run`, release |
 | supply pins | five TopMetal2 taps a rail on each of the north and south edges | 20 of 20 shapes at the die edge (VDD 5/5, VSS 5/5 at north and south) | release, `scripts/check_floorplan.tcl` |
 | supply-tap ECO, metal only | no cell added, removed or moved | 0, 0, 0; no change on any layer below TopMetal2 (frozen, 16 of 16) | release, frozen check |
-| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.259%, VSS 1.094% (`scripts/ir_combined.py`; top 0.941% and 0.837% against its 1%, lane 0.066% and 0.039%), as in 1.3 | release |
-| core skew through the hierarchy | 0.6 ns | 0.528 ns at slow, 0.193 ns at fast, every mode (1.3: 0.529 and 0.193 ns) | release, flat timing |
-| insertion through the hierarchy | 5.1 ns | 3.023 ns at slow (1.3: 3.024 ns) | release, flat timing |
-| flat setup and hold, every mode | 0 | setup **-0.184 ns** at slow in `func`, `capture` and `bist` (25 endpoints, the top's miss), +1.901 ns at fast; hold +0.042 ns at slow and +0.028 ns at fast (1.3: -0.652 ns on 32 endpoints, hold +0.015 ns) | release, flat timing |
-| chained rebuffers | none on a failing or near-failing path | the top's global route took out 228 behind the first of their chains, as in 1.3; `make rebuffer-chains` was not run on this build | release |
+| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.258%, VSS 1.094% (`scripts/ir_combined.py`; top 0.941% and 0.837% against its 1%, lane 0.066% and 0.039%) | release |
+| core skew through the hierarchy | 0.6 ns | 0.581 ns at slow, 0.213 ns at fast, every mode, with lanes 0 and 1 on `buf_8` clock taps (0.615 ns without them; 1.4: 0.528 and 0.193 ns) | release, flat timing |
+| insertion through the hierarchy | 5.1 ns | 3.054 ns at slow (1.4: 3.023 ns) | release, flat timing |
+| flat setup and hold, every mode | 0 | setup +0.004 ns at slow, +1.850 ns at fast; hold +0.054 ns at slow and +0.022 ns at fast (1.4: setup -0.184 ns on 25 endpoints, hold +0.042 ns) | release, flat timing |
+| chained rebuffers | none on a failing or near-failing path | none left at global route or in the final databases of either level (`make rebuffer-chains`); the top's global route took out 82 behind the first of their chains | release |
 | capture from `rst_n` | 0 | bound by one shift period, met | release, flat timing |
-| starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top 53.9% | release, `scripts/check_floorplan.tcl` |
+| starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top **54.51%** (802,358 um2 in 1,471,954 um2; 1.4: 53.9%), listed in `signoff/pending` | release, `scripts/check_floorplan.tcl` |
 | die area | lane at most 1,055,000 um2, top at most 5,740,000 um2 | 1,043,764 um2, 5,686,990 um2 | release |
 | channels between lanes | at most 40 um | 39.36 um | release |
-| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,064/1,064/1,064/1,063 with 16 lockup latches; every chain shifts, loads, captures and unloads through the top ports, and the simulation agrees with the test access map | release, own checks |
+| scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,074/1,073/1,073/1,073 with 16 lockup latches; every chain shifts, loads, captures and unloads through the top ports, and the simulation agrees with the test access map | release, own checks |
 | March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass, MBIST_STATUS 0xD555555555 | release, own checks |
-| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 28,247 (1.2: 28,039) | release, synthesis reports |
+| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 28,881 (1.4: 28,247) | release, synthesis reports |
 | coverage, lines and branches | 90% | lane 97.7% / 96.2% by the design's own bench; top 99.5% / 99.3% | release |
 | mutants | 85% of 30, 70% of 20 in control | lane 90.0% and 70.0% by the design's own bench alone; top 96.7% and 80.0% | release |
 
@@ -176,7 +159,7 @@ lane through global placement and holds it to the floorplan and scan targets
 --early`), runs the early sign-off on the top's synthesized netlist, the
 model check, a fresh run of the test case generators against the committed
 cases, the four-state reset check and the peak divider's proof. It ends with a line of the form
-`N passed, N failed`; the run on the records of release 1.4 (code of commit eda1a83) gave 27 passed, 0 failed
+`N passed, N failed`; the run on the records of release 1.5 (code of commit 914d470) gave 28 passed, 0 failed
 beside other runs.
 
 ## Hand-off views
@@ -204,38 +187,33 @@ holds it to 2%.
 
 ## Open items
 
-The lane gives SIGNOFF PASS; the top does not. `signoff/pending` holds the
-top's setup miss. What the sign-off and the own checks leave out, and the
+Both levels give SIGNOFF PASS. `signoff/pending` holds the one own check
+that fails. What the sign-off and the own checks leave out, and the
 weaknesses known:
 
-- The top misses setup by 0.171 ns at slow on 22 endpoints, all in the
-  peak search's divider, `u_peak.remainder` (runs/fte_top_eco14.rst).
-  - The divider's remainder is a loop. Its path runs from
-    `remainder[1]` through the 37-bit subtraction and its sign, then a
-    fanout tree of 0.6 ns, into the select of each bit.
-  - That is about 36 cells, of kinds that the kit offers in one or two
-    sizes.
-  - The path read -0.167 ns at detailed route, and the ECO's setup repair
-    finds no move on it.
-  - Synthesis of the whole top came out different with the ring node
-    change (28,247 cells against 28,039). The path met in release 1.2.
-- The divider's misses could be closed by useful skew: the registers that
-  miss have 1.4 ns or more to spare on the paths they launch. But they
-  already sit near the latest clock arrival of the top (2.91 to 2.98 ns at
-  slow), and the lanes' earliest sinks are at 2.495 ns. A delay cell on
-  their clocks took core skew to about 0.76 ns against the limit of 0.6 ns
-  (runs/fte_top_eco14.rst). Room for it would need the lanes clocked later,
-  which moves every lane port budget. Not tried: a fanout tree for the
-  divider's select, which takes 0.6 ns of the path, and a third ECO round.
-- The lane's setup margin is now set by `scan_en` in capture: +0.161 ns
+- The top's starting utilization is 54.51% of its own area at floorplan,
+  against 54% within half a point (`scripts/check_floorplan.tcl`). The
+  outline was fixed on the frozen netlist, and the look-ahead divider added
+  about 8,900 um2 of cells. The channels are at 39.36 um against a limit of
+  40 um, so the core cannot widen by much. One more 0.48 um track in each
+  channel would give 54.4%, but a trial of it stopped at placement on the
+  supply check (PSM-0069): the top's centre moved by 0.72 um, and the
+  Metal1 rails in the gap between the transform memories no longer reached
+  a TopMetal1 strap (runs/fte_top_divider15.rst). The memories' gap would
+  have to follow the strap grid, or the core grow by a row instead.
+- Setup margin at the top is thin: +0.005 ns at slow in sign-off and
+  +0.004 ns flat, on the transform's unit sums. The divider has +0.16 ns.
+- The top's tree pads its branches on placement estimates, and routed, the
+  lanes' `clk` pins came 69 ps apart on release 1.5's layout. The ECO
+  slows the early lanes' taps by one drive (runs/fte_top_divider15.rst), but
+  it cannot speed up a late lane or a late region of the top. Core skew is
+  0.581 ns against 0.6 ns.
+- The lane's setup margin is set by `scan_en` in capture: +0.161 ns
   through its seven-buffer tree. Hold is thin in the lane (+0.027 ns); at
-  the top it is +0.028 ns at fast and +0.034 ns at slow at sign-off and +0.042 ns in flat timing.
-- The new top's detailed routing took about 70 minutes and held at eight
-  violations, seven of them on TopMetal2, for three iterations before it
-  cleared them; TopMetal2 now has no global-route adjustment.
-- `--release` runs, `make views`, `make rebuffer-chains` and the flat timing
-  fault plants (`tests/flat_timing/faults.sh`) were not run on the release
-  1.4 build.
+  the top it is +0.022 ns at fast in sign-off and in flat timing.
+- The top's detailed routing took about 110 minutes at 8 threads, in three
+  passes for antenna repair.
+- No `--release` run was made on the release 1.5 build.
 - `remove_buffers` cannot run on a globally routed database here: it stops
   with a segmentation fault in the global router's net removal (OpenROAD
   26Q2). The flow unhooks the chained rebuffers by odb inside an
