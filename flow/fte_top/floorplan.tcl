@@ -5,12 +5,18 @@
 # less lane outlines): 528,284 um2 of cells with scan flops and 266,081 um2
 # of SRAMs in the frozen netlist need 1,471,046 um2, so 39.36 um channels,
 # a whole number of 0.48 um tracks, give 54.0%.
+#
+# The look-ahead divider took the cells to 536,277 um2, or 54.5%, and the
+# channels cannot widen by much under their 40 um limit, so the core is one
+# row taller than half its width, which gives 54.0% again. A wider core
+# would also move the gap between the transform memories off its
+# TopMetal1 strap.
 set lanes [find_macros fte_lane]
 set lane_width [ord::dbu_to_microns [[[lindex $lanes 0] getMaster] getWidth]]
 set channel 39.36
 set core_width [expr {4 * $lane_width + 3 * $channel}]
 set row_height 3.78
-set core_height [expr {ceil($core_width / 2 / $row_height) * $row_height}]
+set core_height [expr {(ceil($core_width / 2 / $row_height) + 1) * $row_height}]
 set margin_x 4.32
 set margin_y 3.78
 set die_width [expr {$core_width + 2 * $margin_x}]
