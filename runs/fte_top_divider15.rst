@@ -137,3 +137,15 @@ two transform memories, moved 0.72 um east. The TopMetal1 straps keep
 their pitch of 60 um from the core's west edge, and the Metal1 rails in the
 gap, which end 1 um short of the strap at x = 1,697.8 um, no longer reach
 it. The trial was not taken further. The floorplan of release 1.5 stands.
+
+A core one row taller (commit 6f4f8ab) keeps the width, the centre and the
+strap grid. Its own area is 1,484,644 um2, and the same cells and SRAMs give
+54.04%. A trial from the same folder passed placement with both supply nets
+connected (PSM-0040) and setup +0.022 ns at placement, and the floorplan
+check on its placed database reads::
+
+    utilization    54.0% of 1484644 um2 (target 54% within 0.5 points)                  PASS
+
+Its supply pins fail there only because the supply-tap ECO has not run.
+That layout had not been taken further than the timing repair after the
+clock tree when this record was written.

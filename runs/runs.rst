@@ -425,3 +425,12 @@ area after the stage, macros aside.
      - 0
      - 0
      - 653,327
+   * - taller_core_trial, core one row taller (runs/fte_top_divider15.rst)
+     - fte_top, 74f7dcb, flow 6f4f8ab
+     - placement, supply check clean, utilization 54.04% at floorplan
+     - +0.022 placed
+     -
+     -
+     -
+     -
+     -

@@ -48,6 +48,11 @@ step. The lane's ECO rounds had already run, and their first round on
   utilization alone. It stopped `make own-final` before flat timing, which
   then ran on its own.
 
+This branch holds one change since release 1.5, which has not been laid
+out or signed off: the top's core is one row (3.78 um) taller, which gives
+a starting utilization of 54.0% (54.04%) of its own area. A trial took it
+through placement with the supply check clean.
+
 Release 1.3 (6bc7e42) mended two faults of release 1.2:
 
 - the ring node's framing after `ring_rst_n` inside a packet run (plan, RTL
@@ -199,8 +204,11 @@ weaknesses known:
   channel would give 54.4%, but a trial of it stopped at placement on the
   supply check (PSM-0069): the top's centre moved by 0.72 um, and the
   Metal1 rails in the gap between the transform memories no longer reached
-  a TopMetal1 strap (runs/fte_top_divider15.rst). The memories' gap would
-  have to follow the strap grid, or the core grow by a row instead.
+  a TopMetal1 strap (runs/fte_top_divider15.rst). On this branch the core
+  is one row taller instead, which keeps its width and strap grid and gives
+  54.04%. The die is then 3,365.76 x 1,693.44 um (5,699,713 um2, against at
+  most 5,740,000), a ratio of 1.99 where the core had been rounded up to
+  whole rows before.
 - Setup margin at the top is thin: +0.005 ns at slow in sign-off and
   +0.004 ns flat, on the transform's unit sums. The divider has +0.16 ns.
 - The top's tree pads its branches on placement estimates, and routed, the
