@@ -99,18 +99,21 @@ proc far_buffers {} {
   return $found
 }
 
-# A weak gate whose one load, not a buffer, stands far away on a
-# setup-violating path gets a buffer next to it. In the top's build of
-# commit 6bc7e42 a nor2b_2, the strongest of its kind, drove 500 um to a
-# multiplier product register, 0.82 ns in that one stage.
+# A weak gate whose one load stands far away on a setup-violating path
+# gets a buffer next to it. In the top's build of commit 6bc7e42 a nor2b_2,
+# the strongest of its kind, drove 500 um to a multiplier product register,
+# 0.82 ns in that one stage. The load may be a buffer that was not moved
+# because it is no stronger than the gate: in the top's build of commit
+# 6f4f8ab an xor2_1 drove 320 um into the buf_1 before a product register,
+# 1.06 ns in that stage. Buffers that were moved stand next to their
+# drivers by now and are not far.
 set eco_weak_drive 2
 
 proc far_loads {} {
   set found [dict create]
   foreach stage [far_stages] {
     lassign $stage driver load net
-    if {[drive_strength $driver] > 0 && [drive_strength $driver] <= $::eco_weak_drive
-        && ![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+    if {[drive_strength $driver] > 0 && [drive_strength $driver] <= $::eco_weak_drive} {
       dict set found [$net getName] $driver
     }
   }
