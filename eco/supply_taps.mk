@@ -3,16 +3,30 @@
 # are, and these rules only read their results.
 
 TAPS := build/fte_top_taps
-taps_tcl := $(common_tcl) eco/supply_taps.tcl flow/common/checks.tcl
+taps_tcl := $(common_tcl) eco/supply_taps.tcl eco/wire_shapes.tcl flow/common/checks.tcl
+
+# The stubs need TopMetal2 clear of signal wires between each edge and the
+# strap behind the outermost one: the third ECO round's database, with any
+# signal net there routed again around that band (eco/supply_band.tcl).
+# This database is the one that the supply-tap ECO starts from.
+BAND := build/fte_top_band
+$(BAND)/final.stamp: $(TOP_ECO3)/final.odb $(after_tree_tcl) eco/supply_band.tcl eco/wire_shapes.tcl $(TOP_SDC) flow/fte_top/setup.tcl flow/fte_top/routing.tcl $(lane_corner_views) FORCE
+	@mkdir -p $(BAND)
+	@$(stamp) $@ -- $(filter-out FORCE,$^)
+$(BAND)/final.odb: $(BAND)/final.stamp
+	cp $(TOP_ECO3)/final.odb $(BAND)/start.odb
+	DESIGN=fte_top RESULTS=$(BAND) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane \
+	  $(call run_stage,$(BAND)/band.log,eco/supply_band.tcl)
+	rm $(BAND)/start.odb
 
 .PHONY: top-taps
 top-taps: $(TAPS)/final.gds $(TAPS)/final_extracted.spef
 
-$(TAPS)/final.stamp: $(TOP_ECO)/final.odb $(taps_tcl) flow/fte_top/setup.tcl FORCE
+$(TAPS)/final.stamp: $(BAND)/final.odb $(taps_tcl) flow/fte_top/setup.tcl FORCE
 	@mkdir -p $(TAPS)
 	@$(stamp) $@ -- $(filter-out FORCE,$^)
 $(TAPS)/final.odb $(TAPS)/final.def $(TAPS)/final.v &: $(TAPS)/final.stamp
-	cp $(TOP_ECO)/final.odb $(TAPS)/start.odb
+	cp $(BAND)/final.odb $(TAPS)/start.odb
 	DESIGN=fte_top RESULTS=$(TAPS) SDC_FILE=$(TOP_SDC) LANE_VIEWS=build/fte_lane \
 	  $(call run_stage,$(TAPS)/taps.log,eco/supply_taps.tcl)
 	rm $(TAPS)/start.odb

@@ -1,6 +1,7 @@
 # Supply pins at the north and south die edges: a metal-only ECO on a copy
 # of the routed top
 source $::env(FLOW_DIR)/common/setup.tcl
+source eco/wire_shapes.tcl
 
 read_db $results/start.odb
 set block [ord::get_db_block]
@@ -115,31 +116,7 @@ foreach net $nets {
 # again: the search keeps the stubs clear of them instead.
 set signal_shapes {}
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set on_layer [expr {[$via getTopLayer] eq $layer}]
-      } else {
-        set on_layer [expr {[$shape getTechLayer] eq $layer}]
-      }
-      if {$on_layer} {
-        lappend signal_shapes [rect_of $shape]
-      }
-    }
-  }
+  lappend signal_shapes {*}[net_layer_rects $net $layer]
 }
 puts "supply_taps: [llength $signal_shapes] signal shapes on TopMetal2"
 

@@ -113,16 +113,25 @@ TOP_ECO := build/fte_top_eco
 $(eval $(call eco_round,lane,$(LANE),$(LANE_ECO),fte_lane,$(LANE_SDC),,))
 $(eval $(call eco_round,top,$(TOP),$(TOP_ECO),fte_top,$(TOP_SDC),LANE_VIEWS=build/fte_lane,$(lane_corner_views)))
 
+# A third round at the top, on the second round's extraction. In the
+# top's build of commit ac318b8 the second round mended a fanout limit
+# with two buffers that its setup repair read on estimates, and the
+# extraction after it read -0.278 ns on four transform registers; a third
+# round sized up three cells and read +0.122 ns. A round with nothing to
+# mend saves the database as it found it.
+TOP_ECO3 := build/fte_top_eco3
+$(eval $(call eco_round,top3,$(TOP_ECO),$(TOP_ECO3),fte_top,$(TOP_SDC),LANE_VIEWS=build/fte_lane,$(lane_corner_views)))
+
 $(LANE_ECO)/final.gds: $(LANE_ECO)/final.def flow/common/stream.py
 	$(PYTHON_EXE) flow/common/stream.py $< $(kit_lefs) $(call sram_lefs,$(lane_macros)) \
 	  -- $(kit_gds) $(call sram_gds,$(lane_macros)) -o $@.tmp fte_lane > $(LANE_ECO)/stream.log 2>&1 \
 	  || { tail -n 20 $(LANE_ECO)/stream.log; exit 1; }
 	mv $@.tmp $@
 
-$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def build/fte_lane_eco/final.gds build/fte_lane/fte_lane.lef flow/common/stream.py
+$(TOP_ECO)/final.gds $(TOP_ECO3)/final.gds: %/final.gds: %/final.def build/fte_lane_eco/final.gds build/fte_lane/fte_lane.lef flow/common/stream.py
 	$(PYTHON_EXE) flow/common/stream.py $< $(kit_lefs) $(call sram_lefs,$(top_macros)) build/fte_lane/fte_lane.lef \
-	  -- $(kit_gds) $(call sram_gds,$(top_macros)) build/fte_lane_eco/final.gds -o $@.tmp fte_top > $(TOP_ECO)/stream.log 2>&1 \
-	  || { tail -n 20 $(TOP_ECO)/stream.log; exit 1; }
+	  -- $(kit_gds) $(call sram_gds,$(top_macros)) build/fte_lane_eco/final.gds -o $@.tmp fte_top > $*/stream.log 2>&1 \
+	  || { tail -n 20 $*/stream.log; exit 1; }
 	mv $@.tmp $@
 
 # the lane's timing views, one session a corner

@@ -9,7 +9,7 @@ gds = "build/fte_top_taps/final.gds"
 # from the straps to the die edge, gaps in the outermost straps and the
 # supply pins on the stubs.
 [frozen]
-start = "build/fte_top_eco/final.odb"
+start = "build/fte_top_band/final.odb"
 keep = ["base_layers", "logic", "outline", "pins"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2"]
 reason = "metal-only ECO of the released top: the supply pins move to the north and south die edges on TopMetal2"
