@@ -4,24 +4,23 @@ Integration notes
 ``fte_top`` is delivered as one hard block for the camera-head chip. It
 holds the spine logic, three SRAMs and four placed copies of the hardened
 ``fte_lane``, and it is built with every layer of the IHP SG13G2 stack up to
-TopMetal2. The chip sees a 3,365.76 x 1,689.66 um rectangle (5.687 mm2)
+TopMetal2. The chip sees a 3,365.76 x 1,693.44 um rectangle (5.700 mm2)
 with signal pins on its north, west and east edges, supply pins on
 TopMetal2 at its north and south edges, three clocks (core, register ring
 and TAP) and three resets. The ports and their behaviour are specified in
 the interface specification, and the scan chains and TAP instructions in
 the test access notes.
 
-These notes describe release 1.2. It is the release 1.1 top, whose
-twenty supply pin shapes stand at the north and south die edges (Supply
-taps at the die edge), rebuilt on the kit's own cell and SRAM views and
-with the rebuffer chains of its global-route repair taken out. Logic,
-outline, signal pins and the supply pins are those of release 1.1; the
-placement and wiring from global routing on differ. Every figure below
-comes from the release 1.2 build (runs/release.rst), one ``make signoff``
-from a clean checkout of commit 58ca595, and names the run of that build
-that produced it. All timing figures are on the kit's own views (cell
-Liberty revision 0.1.4), which the flow, both sign-off runs and flat timing
-read alike.
+These notes describe release 1.6: the logic of release 1.5 (the
+look-ahead divider of the peak search and the ring node's framing after
+``ring_rst_n``) on a core one row taller than before, laid out afresh,
+with its twenty supply pin shapes at the north and south die edges
+(Supply taps at the die edge). Every figure below comes from the release
+1.6 build (runs/release.rst), one ``make signoff`` from a clean checkout
+of commit 3105e1a, resumed in the same folder on commit 54a08c2, and names
+the run of that build that produced it. All timing figures are on the
+kit's own views (cell Liberty revision 0.1.4), which the flow, both
+sign-off runs and flat timing read alike.
 
 Views
 -----
@@ -67,7 +66,7 @@ floorplan and power grid scripts and by the supply-tap change, so every
 build from these scripts has the same geometry. Positions are given with
 the die's lower left corner at 0, 0.
 
-The core is 3,357.12 x 1,682.10 um (5.647 mm2, 445 rows of 3.78 um) and
+The core is 3,357.12 x 1,685.88 um (5.660 mm2, 446 rows of 3.78 um) and
 sits 4.32 um inside the east and west die edges and 3.78 um inside the
 north and south edges. The four lanes stand in a row along the south edge,
 which has no signal pins, flush with the core's south, west and east edges. A
@@ -101,20 +100,20 @@ with its three SRAMs along the north edge.
      - 809.76 x 1,288.98
    * - resampler table
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - 4.32, 1,494.54
+     - 4.32, 1,498.32
      - 416.64 x 191.34
    * - transform memory 0
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 882.72, 1,567.10
+     - 882.72, 1,570.88
      - 784.48 x 118.78
    * - transform memory 1
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 1,698.24, 1,567.10
+     - 1,698.24, 1,570.88
      - 784.48 x 118.78
 
 Pins are 0.30 x 1.00 um on Metal4 on the north edge and 1.00 x 0.30 um on
 Metal3 on the west and east edges, each touching the die edge. Positions
-are pin centres. The north pins are centred at y = 1,689.16, the west pins
+are pin centres. The north pins are centred at y = 1,692.94, the west pins
 at x = 0.50 and the east pins at x = 3,365.26.
 
 .. list-table::
@@ -186,7 +185,7 @@ full TopVia2 array at every TopMetal1 crossing.
 
 Each rail has one pin with ten shapes, five on the north edge and five on
 the south edge. Every shape is 20 x 4 um on TopMetal2 and touches the die
-edge, at y = 1,685.66 to 1,689.66 um on the north edge and y = 0 to 4 um on
+edge, at y = 1,689.44 to 1,693.44 um on the north edge and y = 0 to 4 um on
 the south edge. A shape is the last 4 um of a 20 um wide TopMetal2 stub
 that runs from one of the rail's straps to the edge.
 
@@ -215,13 +214,13 @@ TopVia2 arrays at their TopMetal1 crossings.
    * - ``VDD``
      - north, outer rail
      - 1,657.78 to 1,661.78
-     - 31.88
+     - 35.66
      - 330.030 to 350.030, 1,001.455 to 1,021.455, 1,672.880 to 1,692.880,
        2,344.305 to 2,364.305, 3,015.730 to 3,035.730
    * - ``VSS``
      - north, inner rail
      - 1,627.78 to 1,631.78
-     - 61.88
+     - 65.66
      - 665.745 to 685.745, 1,337.170 to 1,357.170, 2,002.590 to 2,022.590,
        2,696.015 to 2,716.015, 3,296.300 to 3,316.300
    * - ``VSS``
@@ -281,12 +280,12 @@ examples for the chip's own floorplan, and either way serves on either
 edge.
 
 On the north edge the ``VDD`` shape at x = 330.030 to 350.030 is extended
-north on TopMetal2 into a ``VDD`` ring at y = 1,704.66 to 1,724.66, 15 um
-outside the edge. The ``VSS`` ring runs at y = 1,729.66 to 1,749.66. The
+north on TopMetal2 into a ``VDD`` ring at y = 1,708.44 to 1,728.44, 15 um
+outside the edge. The ``VSS`` ring runs at y = 1,733.44 to 1,753.44. The
 ``VSS`` shape at x = 665.745 to 685.745 is extended on TopMetal2 to
-y = 1,699.66, 5 um short of the ``VDD`` ring, where a TopVia2 array takes
+y = 1,703.44, 5 um short of the ``VDD`` ring, where a TopVia2 array takes
 it down to a TopMetal1 finger of the same width. The finger runs from the
-die edge under the ``VDD`` ring to y = 1,749.66 and rises into the ``VSS``
+die edge under the ``VDD`` ring to y = 1,753.44 and rises into the ``VSS``
 ring through a second TopVia2 array.
 
 On the south edge the ``VSS`` shape at x = 330.030 to 350.030 is extended
@@ -317,7 +316,7 @@ the lane's run in the same build reports.
      - 1,204.54 us to 1,304.69 us
      - both sign-off runs
    * - power, whole block, full load
-     - 199.4 mW
+     - 199.9 mW
      - top sign-off run
    * - power, one lane, full load
      - 36.1 mW
@@ -346,12 +345,12 @@ from the two runs' reports and scales the sum by 1.25.
      - 0.941%
      - 0.066%
      - 1.007%
-     - 1.258%
+     - 1.259%
      - met
    * - ``VSS``
      - 0.837%
      - 0.039%
-     - 0.875%
+     - 0.876%
      - 1.094%
      - met
 
@@ -377,22 +376,22 @@ Each lane builds its own tree from there. There is no clock output, and
      - run
    * - insertion, ``clk`` port to registers through the hierarchy
      - 5.1 ns
-     - 2.961 ns
-     - 1.250 ns
+     - 3.039 ns
+     - 1.252 ns
      - flat timing
    * - skew over all core registers and SRAM clock pins of both levels
      - 0.6 ns
-     - 0.415 ns
-     - 0.156 ns
+     - 0.522 ns
+     - 0.181 ns
      - flat timing
    * - spread of the top's own registers
      -
-     - 0.180 ns
-     - 0.073 ns
+     - 0.202 ns
+     - 0.077 ns
      - flat timing
    * - spread of each lane's own registers
      -
-     - 0.238 ns
+     - 0.240 ns
      - 0.111 ns
      - flat timing
    * - lane, mean arrival at its registers from its ``clk`` pin
@@ -408,8 +407,8 @@ Each lane builds its own tree from there. There is no clock output, and
 
 Flat timing (``tests/flat_timing``) runs across both levels on the kit's
 views, and its figures hold in every mode. At slow the lanes' registers and
-SRAM clock pins arrive at 2.55 to 2.87 ns and the top's at 2.78 to
-2.96 ns.
+SRAM clock pins arrive at 2.52 to 2.80 ns and the top's at 2.84 to
+3.04 ns.
 
 The chip's clock tree must treat the block's ``clk`` pin as a sink with the
 insertion given above. The port budgets below count from the registers'
@@ -618,21 +617,20 @@ them.
 Sign-off
 --------
 
-In the release 1.5 build both levels give SIGNOFF PASS. The lane's sign-off
+In the release 1.6 build both levels give SIGNOFF PASS. The lane's sign-off
 run (``signoff/fte_lane.toml``) gives SIGNOFF PASS with 29 checks, and the
 top's run on the supply-tap database (``signoff/fte_top_taps.toml``)
-SIGNOFF PASS with 31 checks, on the kit's own cell and SRAM views. The top's
-run holds the cells, logic, outline, signal pins and every layer below
-TopMetal2 to those of the top before the supply-tap change. Flat timing
-across both levels meets setup, hold, skew and insertion in every mode at
-slow and fast. Setup is +0.005 ns at slow in the top's run, +0.004 ns flat,
-and +0.161 ns in the lane (``capture``, on ``scan_en``). Hold is +0.022 ns
-at fast and +0.043 ns at slow in the top's run, +0.022 ns flat and
-+0.027 ns in the lane. A chip that adds its own derates or uncertainty on
-top of these should time the block flat. DRC of the handed-off GDS runs the
-kit's main and extra rules (862 KLayout rules). The top's starting
-utilization, 54.51% of its own area, is 0.01 point over the project's
-half-point tolerance around 54%.
+SIGNOFF PASS with 31 checks, on the kit's own cell and SRAM views; the
+lane's passes with ``--release`` too. The top's run holds the cells, logic,
+outline, signal pins and every layer below TopMetal2 to those of the top
+before the supply-tap change. Flat timing across both levels meets setup,
+hold, skew and insertion in every mode at slow and fast. Setup is
++0.126 ns at slow in the top's run, +0.123 ns flat, and +0.161 ns in the
+lane (``capture``, on ``scan_en``). Hold is +0.047 ns at fast and
++0.179 ns at slow in the top's run, +0.036 ns flat and +0.027 ns in the
+lane. A chip that adds its own derates or uncertainty on top of these
+should time the block flat. DRC of the handed-off GDS runs the kit's main
+and extra rules (862 KLayout rules).
 
 What the sign-off leaves out:
 

@@ -437,15 +437,18 @@ below.
      - 1,471,046 um2
      - at 54%
    * - top core
-     - 3,357.12 x 1,682.10 um
+     - 3,357.12 x 1,685.88 um
      - four lane outlines (4,175,058 um2) plus the own area at 2:1, the
-       height rounded up to 445 rows, which gives 54.0%
+       height rounded up to whole rows and one row more, 446 rows: the frozen
+       netlist gave 54.0% on 445 rows, and the look-ahead divider (RTL
+       freeze) took the cells to 536,277 um2, 54.5% on 445 rows and 54.0% on
+       446
    * - channels
      - 39.36 um
      - lanes flush with the south, west and east core edges, 82 tracks of
        0.48 um
    * - spine
-     - 393 um high
+     - 397 um high
      - above the lanes
 
 One more row in the lane (52.0%) would need channels of 42 um at the top,
@@ -477,12 +480,12 @@ reset pins on the north edge.
 Measured outline
 ~~~~~~~~~~~~~~~~
 
-The outlines below are measured from the databases of the release build
-(``make signoff`` of commit cc8e976), with the utilization behind them. The
+The outlines below are measured from the databases of the release 1.6
+build (runs/release.rst), with the utilization behind them. The
 specification fixes the die area as a goal at RTL freeze: at most
 1,055,000 um2 for ``fte_lane`` and 5,740,000 um2 for ``fte_top``, the outlines
 that the starting utilization gives on the frozen netlists. Both outlines are
-within it (1,043,764 um2 and 5,686,990 um2). Utilization at floorplan is the
+within it (1,043,764 um2 and 5,699,713 um2). Utilization at floorplan is the
 figure of ``scripts/check_floorplan.tcl`` against the target with a tolerance
 of half a point.
 
@@ -496,15 +499,14 @@ of half a point.
    * - ``fte_lane``
      - 809.76 x 1,288.98 um (1.044 mm2)
      - 801.12 x 1,281.42 um (1.027 mm2)
-     - 52.3% at floorplan (target 52%), 56.2% routed (19,182 cells,
-       286,525 um2, and 290,210 um2 of SRAMs)
+     - 52.3% at floorplan (target 52%), 56.2% in the final database
+       (19,189 cells, 286,608 um2, and 290,210 um2 of SRAMs)
    * - ``fte_top``
-     - 3,365.76 x 1,689.66 um (5.687 mm2)
-     - 3,357.12 x 1,682.10 um (5.647 mm2)
-     - 54.51% of the own area (1,471,954 um2) at floorplan in the release
-       1.5 build, over the target of 54% within half a point, with
-       536,277 um2 of cells and 266,081 um2 of SRAMs (53.8% in the release
-       build of cd0056b, 54.0% on the netlist before the third RTL change)
+     - 3,365.76 x 1,693.44 um (5.700 mm2)
+     - 3,357.12 x 1,685.88 um (5.660 mm2)
+     - 54.0% (54.04%) of the own area (1,484,644 um2) at floorplan, with
+       536,277 um2 of cells and 266,081 um2 of SRAMs (release 1.5, one row
+       lower: 54.51% of 1,471,954 um2)
 
 Clock tree
 ----------

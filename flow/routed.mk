@@ -4,8 +4,8 @@
 #       -> groute (global routing, repair, antennas) -> droute (detailed
 #          routing, fillers) -> final (extracted timing, ECO)
 #   and a second ECO round on the final database, in a folder of its own
-#   (build/fte_lane_eco, build/fte_top_eco), whose database and GDS are the
-#   level's
+#   (build/fte_lane_eco, build/fte_top_eco); the lane's is its final
+#   database and GDS, and the top has a third round (build/fte_top_eco3)
 
 after_tree_tcl := $(common_tcl) flow/common/routed.tcl flow/common/scale_spef.py
 repair_tcl := $(after_tree_tcl) flow/common/repair.tcl flow/common/checks.tcl

@@ -149,3 +149,55 @@ check on its placed database reads::
 Its supply pins fail there only because the supply-tap ECO has not run.
 That layout had not been taken further than the timing repair after the
 clock tree when this record was written.
+
+Taller core, routed
+-------------------
+
+The development build of 6f4f8ab (``make top-taps THREADS=7``, resumed
+from global routing) reached detailed routing at -0.377 ns at slow, hold
++0.043 ns at fast. Its first ECO round left -0.322 ns after routing and
+extraction, at ``u_xform.g_unit[1].product_low_re[23]``::
+
+    1.056   10.529 ^ _56315_/X (sg13g2_xor2_1)
+    0.402   10.931 ^ place6313/X (sg13g2_buf_1)
+
+The xor2_1 stands at x = 2,531 um and the buf_1 before the product
+register at x = 2,211 um, 320 um away. The ECO moves a far buffer next to
+its driver only when the buffer is the stronger, and it buffered the far
+loads of weak gates only when the load was not a buffer, so neither step
+took this stage. Commit ac318b8 buffers a weak gate's far load whatever its
+kind; buffers that were moved stand next to their drivers by then and are
+not taken twice. The development build was stopped there.
+
+The release build of 3105e1a (runs/release.rst) gave a ``droute.odb``
+byte-identical to this build's. Its first ECO round ran on ac318b8's
+script, buffered the xor2_1's net and two others at their drivers, and
+read -0.195 ns after extraction, now on ``u_xform.rank_a[79]``, a path of
+25 cells from a transform memory's read register. The second round's
+fanout repair put two buffers on one net, which its setup repair read on
+estimates as +0.122 ns, and its extraction read -0.278 ns on four rank
+registers. The supply-tap ECO then stopped::
+
+    Error: supply_taps.tcl, 250 supply_taps: no place for the north inner stub at 1347.17 um within 30.0 um
+
+One signal net, a buf_16 next to the ring node driving 2,300 um to logic
+at x = 3,060 um, ran on TopMetal2 at y = 1,637 to 1,639 um from x = 745 to
+3,063 um, between the north ``VSS`` strap and the ``VDD`` strap above it,
+across the places of three of the five north ``VSS`` stubs. The core one
+row taller left 3.78 um more between the straps and the die edge.
+
+Two trials on that build's databases:
+
+* A third ECO round on the second round's database and extraction sized
+  up three cells and read +0.122 ns at slow and hold +0.046 ns at fast
+  after extraction.
+* On the second round's database, that net routed again with TopMetal2
+  blocked from each edge to 5 um past the strap behind the outermost one
+  left no DRC or antenna violation, and the supply-tap ECO then placed all
+  twenty stubs, at the positions of release 1.5.
+
+Commit 54a08c2 makes both part of the flow: a third round for the top
+(``build/fte_top_eco3``) and the band step (``eco/supply_band.tcl``,
+``build/fte_top_band``), whose database the supply-tap ECO starts from.
+The lane's first ECO round on ac318b8's script is byte-identical to the
+one on the script before it.

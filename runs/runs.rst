@@ -434,3 +434,39 @@ area after the stage, macros aside.
      -
      -
      -
+   * - taller_core_dev, development build of the taller core (runs/fte_top_divider15.rst)
+     - fte_top, 74f7dcb, flow 6f4f8ab
+     - first ECO round, extracted; stopped there
+     - -0.322 (first ECO round), -0.377 (detailed routing)
+     -
+     - +0.043 (fast)
+     - 0
+     - 0
+     -
+   * - eco_round3_trial, a third ECO round on the second round's database of the release 1.6 build (runs/fte_top_divider15.rst)
+     - fte_top, 74f7dcb, flow ac318b8
+     - third ECO round, extracted; byte-identical to the release build's third round
+     - +0.122
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0
+     -
+   * - supply_band_trial, the band step on the second round's database of that build (runs/fte_top_divider15.rst)
+     - fte_top, 74f7dcb, flow ac318b8 with the band step
+     - one net routed again, no DRC or antenna violation; the supply-tap ECO placed all twenty stubs
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - release 1.6, release build of 54a08c2 (runs/release.rst)
+     - fte_top_taps, 74f7dcb, flow 54a08c2
+     - routed, three ECO rounds, band step, supply-tap ECO, SIGNOFF PASS (31 checks), DRC with the extra rules clean; lane SIGNOFF PASS (29), byte-identical to 1.5's; every own check passes (utilization 54.04%)
+     - +0.123 (supply-tap database), +0.126 (sign-off)
+     - 0
+     - +0.047 (fast), +0.179 (slow)
+     - 0
+     - 0
+     - 653,041

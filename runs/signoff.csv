@@ -38,17 +38,17 @@ fte_top_taps,bench_cycles_per_column,1836
 fte_top_taps,bench_cycles_per_column_half_rate,1836
 fte_top_taps,bench_full_load_end_ns,1.30469e+06
 fte_top_taps,bench_full_load_start_ns,1.20454e+06
-fte_top_taps,cell_area_um2,653327
-fte_top_taps,core_area_um2,5.64701e+06
-fte_top_taps,die_area_um2,5.68699e+06
-fte_top_taps,excepted_endpoints,25836
+fte_top_taps,cell_area_um2,653041
+fte_top_taps,core_area_um2,5.6597e+06
+fte_top_taps,die_area_um2,5.69971e+06
+fte_top_taps,excepted_endpoints,25820
 fte_top_taps,exceptions,23
-fte_top_taps,hold_slack_ns,0.021739
+fte_top_taps,hold_slack_ns,0.04735
 fte_top_taps,max_delays_ns,98.333
 fte_top_taps,multicycles,5
 fte_top_taps,period_ns,8.333
-fte_top_taps,power_mw,199.901
-fte_top_taps,setup_slack_ns,0.004839
+fte_top_taps,power_mw,199.94
+fte_top_taps,setup_slack_ns,0.126452
 fte_top_taps,synth_cells,39540
-fte_top_taps,timed_endpoints,59460
-fte_top_taps,wire_length_um,3.15965e+06
+fte_top_taps,timed_endpoints,59452
+fte_top_taps,wire_length_um,3.12924e+06

@@ -11,47 +11,42 @@ TAP.
 
 ![fte_top with its four lanes, routed](runs/fte_top_taps_final.png)
 
-**Release 1.5 is commit 914d470. Both levels give SIGNOFF PASS, but one of
-the project's own checks fails, so the design is not signed off: the top's
-starting utilization is 54.51% of its own area, 0.01 point over the
-half-point tolerance around 54%.** The miss stands in `signoff/pending`.
-Release 1.5 changes two things since 1.4:
+**Release 1.6 is commit 54a08c2. Both levels give SIGNOFF PASS and every
+one of the project's own checks passes.** Release 1.6 changes three things
+since 1.5:
 
-- The peak search's divider decides each quotient bit one step ahead (plan,
-  RTL freeze). This removes release 1.4's setup miss: the divider's worst
-  endpoint now has +0.16 ns at slow. Its outputs and their timing in cycles
-  are unchanged, which `tests/peak_divider` proves by induction. The new
-  logic is what took the starting utilization over its tolerance.
-- The ECO sizes down the clock tap of a lane whose routed `clk` pin is
-  reached early (runs/fte_top_divider15.rst). On this layout the lanes' pins
-  had come 69 ps apart, and flat core skew read 0.615 ns without the step.
+- The top's core is one row (3.78 um) taller, which brings the starting
+  utilization to 54.0% (54.04%) of the top's own area, within half a point
+  of 54% (1.5: 54.51%). The die is 3,365.76 x 1,693.44 um (5,699,713 um2,
+  against at most 5,740,000).
+- The ECO buffers a weak gate's far load also where that load is a buffer
+  no stronger than the gate (runs/fte_top_divider15.rst). On the new
+  layout an xor2_1 drove 320 um into the buf_1 before a transform product
+  register, and the first ECO round had left -0.322 ns there.
+- The top gets a third ECO round, and before the supply-tap ECO a step
+  that routes again any signal net on TopMetal2 between an edge and the
+  strap behind the outermost one (`eco/supply_band.tcl`). On this layout
+  the second round's extraction read -0.278 ns, and one net ran across
+  three of the north `VSS` stub places.
 
 One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
-8fa5c04 made release 1.5 (runs/release.rst). The checkout moved to 914d470
-while the top was in detailed routing, for the pending file and the ECO
-step. The lane's ECO rounds had already run, and their first round on
-914d470's script is byte-identical.
+3105e1a, resumed once in the same folder on 54a08c2, made release 1.6
+(runs/release.rst).
 
 - `fte_lane`: **SIGNOFF PASS** (29 checks). Its databases are
-  byte-identical to releases 1.3 and 1.4: setup +0.161 ns at slow, in
+  byte-identical to releases 1.3, 1.4 and 1.5: setup +0.161 ns at slow, in
   `capture` on `scan_en`, and +0.338 ns in the other modes; hold
   +0.027 ns.
 - `fte_top_taps`: **SIGNOFF PASS** (31 checks).
-  - Setup +0.005 ns at slow, hold +0.022 ns at fast and +0.043 ns at
+  - Setup +0.126 ns at slow, hold +0.047 ns at fast and +0.179 ns at
     slow.
   - DRC with the kit's main and extra rules, LVS, gate simulation and
     static drop (VDD 0.941% against the top's 1%) pass.
 - Own checks on the final netlists and databases: scan through all 16
-  chains, March C- on all 19 memories, the four-state reset check, and flat
-  timing across both levels (setup +0.004 ns, hold +0.022 ns, skew 0.581 ns,
-  `scan_en` in capture +0.775 ns) pass. The top's floorplan check fails on
-  utilization alone. It stopped `make own-final` before flat timing, which
-  then ran on its own.
-
-This branch holds one change since release 1.5, which has not been laid
-out or signed off: the top's core is one row (3.78 um) taller, which gives
-a starting utilization of 54.0% (54.04%) of its own area. A trial took it
-through placement with the supply check clean.
+  chains, March C- on all 19 memories, the four-state reset check, both
+  levels' floorplan checks and flat timing across both levels (setup
+  +0.123 ns, hold +0.036 ns, skew 0.522 ns, `scan_en` in capture
+  +0.201 ns) pass.
 
 Release 1.3 (6bc7e42) mended two faults of release 1.2:
 
@@ -60,47 +55,47 @@ Release 1.3 (6bc7e42) mended two faults of release 1.2:
 - the timing of `scan_en` into capture (runs/scan_enable.rst).
 
 It also made the new netlist routable at the top
-(runs/fte_top_route13.rst). All of this stands in 1.5.
+(runs/fte_top_route13.rst). All of this stands in 1.6.
 
 ![one VDD tap on the south edge, in its gap through the VSS strap](runs/fte_top_taps_gap.png)
 
 What the sign-off does not cover, and the weaknesses known, are under Open
 items below. The RTL is frozen as of commit 07eaeac, with five changes
-since (plan, RTL freeze). Releases 1.4, 1.3, 1.2, 1.1 and 1.0 and their
+since (plan, RTL freeze). Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 and their
 figures are kept in runs/release.rst.
 
 ## Targets and results
 
-"Release" is the `make signoff` of release 1.5 (the code of commit
-914d470), on the kit's own cell and SRAM views (runs/release.rst,
-runs/signoff.csv). The figures of releases 1.4, 1.3, 1.2, 1.1 and 1.0 are
-in runs/release.rst; the rows below give 1.4's where they differ.
+"Release" is the `make signoff` of release 1.6 (the code of commit
+54a08c2), on the kit's own cell and SRAM views (runs/release.rst,
+runs/signoff.csv). The figures of releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+are in runs/release.rst; the rows below give 1.5's where they differ.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained workload | at most 2,000 cycles a column | 1,836 (full and half input rate) | `top:workload`, release |
-| lane, full sign-off | SIGNOFF PASS | **PASS**, 29 passed, databases byte-identical to 1.3's and 1.4's (`--release` not run on this build) | release |
-| lane setup and hold, every mode, three corners | 0 | setup +0.161 ns at slow in `capture` (`scan_en`, untimed in 1.2), +0.338 ns in the other modes; hold +0.027 ns | release |
+| lane, full sign-off | SIGNOFF PASS | **PASS**, 29 passed, databases byte-identical to 1.3's, 1.4's and 1.5's; `--release` PASS (30) | release |
+| lane setup and hold, every mode, three corners | 0 | setup +0.161 ns at slow in `capture` (`scan_en`), +0.338 ns in the other modes; hold +0.027 ns | release |
 | lane electrical, DRC, LVS, routing, antennas, power | within limits, clean, clean, 0, none | pass, clean, clean, 0, none, 36.1 mW | release |
-| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **PASS**, 31 checks (1.4: OPEN on slack alone) | release |
-| top setup and hold, every mode, three corners | 0 | setup +0.005 ns at slow (`u_xform.unit_sum[68]`); hold +0.022 ns at fast and +0.043 ns at slow (1.4: setup -0.171 ns on 22 endpoints of the peak search's divider, hold +0.028 ns) | release |
+| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **PASS**, 31 checks (1.5: PASS, 31) | release |
+| top setup and hold, every mode, three corners | 0 | setup +0.126 ns at slow (`u_xform.g_unit[1].product_low_im[23]`); hold +0.047 ns at fast and +0.179 ns at slow (1.5: setup +0.005 ns, hold +0.022 ns) | release |
 | top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean with the kit's main and extra rules (862 rules), pass, pass, clean, pass, 199.9 mW | release |
-| `scan_en` into capture, both levels | 0, settle time of three `clk` periods | lane +0.161 ns; flat across both levels +0.775 ns setup and +0.684 ns hold at slow (1.4: +0.851 and +0.795 ns) | release, sign-off and flat timing |
+| `scan_en` into capture, both levels | 0, settle time of three `clk` periods | lane +0.161 ns; flat across both levels +0.201 ns setup and +0.722 ns hold at slow (1.5: +0.775 and +0.684 ns) | release, sign-off and flat timing |
 | ring reset inside a packet run | no register change, no response, nothing forwarded before an idle cycle | `ring_reset_run` passes, 16 release points over all four flits of a packet (fails on the 1.2 node) | `top:ring_reset_run`, release |
 | supply pins | five TopMetal2 taps a rail on each of the north and south edges | 20 of 20 shapes at the die edge (VDD 5/5, VSS 5/5 at north and south) | release, `scripts/check_floorplan.tcl` |
 | supply-tap ECO, metal only | no cell added, removed or moved | 0, 0, 0; no change on any layer below TopMetal2 (frozen, 16 of 16) | release, frozen check |
-| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.258%, VSS 1.094% (`scripts/ir_combined.py`; top 0.941% and 0.837% against its 1%, lane 0.066% and 0.039%) | release |
-| core skew through the hierarchy | 0.6 ns | 0.581 ns at slow, 0.213 ns at fast, every mode, with lanes 0 and 1 on `buf_8` clock taps (0.615 ns without them; 1.4: 0.528 and 0.193 ns) | release, flat timing |
-| insertion through the hierarchy | 5.1 ns | 3.054 ns at slow (1.4: 3.023 ns) | release, flat timing |
-| flat setup and hold, every mode | 0 | setup +0.004 ns at slow, +1.850 ns at fast; hold +0.054 ns at slow and +0.022 ns at fast (1.4: setup -0.184 ns on 25 endpoints, hold +0.042 ns) | release, flat timing |
-| chained rebuffers | none on a failing or near-failing path | none left at global route or in the final databases of either level (`make rebuffer-chains`); the top's global route took out 82 behind the first of their chains | release |
+| static IR drop, each rail, top and lane added, at 1.25 times full load | 2% | VDD 1.259%, VSS 1.094% (`scripts/ir_combined.py`; top 0.941% and 0.837% against its 1%, lane 0.066% and 0.039%) | release |
+| core skew through the hierarchy | 0.6 ns | 0.522 ns at slow, 0.181 ns at fast, every mode, with lane 0 on a `buf_8` clock tap (1.5: 0.581 and 0.213 ns) | release, flat timing |
+| insertion through the hierarchy | 5.1 ns | 3.039 ns at slow (1.5: 3.054 ns) | release, flat timing |
+| flat setup and hold, every mode | 0 | setup +0.123 ns at slow, +1.832 ns at fast; hold +0.159 ns at slow and +0.036 ns at fast (1.5: setup +0.004 ns, hold +0.022 ns) | release, flat timing |
+| chained rebuffers | none on a failing or near-failing path | none left at global route or in the final databases of either level (`make rebuffer-chains`); the top's global route took out 80 behind the first of their chains | release |
 | capture from `rst_n` | 0 | bound by one shift period, met | release, flat timing |
-| starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top **54.51%** (802,358 um2 in 1,471,954 um2; 1.4: 53.9%), listed in `signoff/pending` | release, `scripts/check_floorplan.tcl` |
-| die area | lane at most 1,055,000 um2, top at most 5,740,000 um2 | 1,043,764 um2, 5,686,990 um2 | release |
+| starting utilization | lane 52%, top own area 54%, each within half a point | lane 52.3%, top 54.0% (54.04%, 802,358 um2 in 1,484,644 um2; 1.5: 54.51%, over) | release, `scripts/check_floorplan.tcl` |
+| die area | lane at most 1,055,000 um2, top at most 5,740,000 um2 | 1,043,764 um2, 5,699,713 um2 | release |
 | channels between lanes | at most 40 um | 39.36 um | release |
 | scan chains | 16, each within 5% of the longest at its level, shift simulation on the final netlist | lane 515/515/515, top 1,074/1,073/1,073/1,073 with 16 lockup latches; every chain shifts, loads, captures and unloads through the top ports, and the simulation agrees with the test access map | release, own checks |
 | March C- on 19 SRAMs through the TAP | all pass on the final netlist, per-memory status | all 19 pass, MBIST_STATUS 0xD555555555 | release, own checks |
-| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 28,881 (1.4: 28,247) | release, synthesis reports |
+| cells, synthesized (buffers and ties aside) | ceiling 34,000 lane, 30,000 top | lane 15,660, top 28,881 | release, synthesis reports |
 | coverage, lines and branches | 90% | lane 97.7% / 96.2% by the design's own bench; top 99.5% / 99.3% | release |
 | mutants | 85% of 30, 70% of 20 in control | lane 90.0% and 70.0% by the design's own bench alone; top 96.7% and 80.0% | release |
 
@@ -119,7 +114,7 @@ outlines of both levels are in the plan (Measured outline).
 | `tests/four_state/`, `tests/faults/`, `tests/scan/`, `tests/mbist/`, `tests/peak_divider/` | the project's own checks |
 | `constraints/` | SDC for each level, selecting the mode by `SIGNOFF_MODE` |
 | `flow/` | OpenROAD stage scripts (`common/`, and setup, floorplan, power grid and clock files per level) |
-| `eco/` | the supply-tap ECO of release 1.1, run by make on a copy of the 1.0 top |
+| `eco/` | the band step and the supply-tap ECO (since release 1.1), run by make on a copy of the top's last ECO round |
 | `signoff/`, `designs/` | sign-off configuration and design descriptions per level, and `fte_top_taps.toml` for the ECO's top |
 | `doc/` | the plan (specification), the interface, the design review |
 | `runs/` | run records and layout pictures |
@@ -135,7 +130,7 @@ of its inputs changes.
 
     make lane-eco lane-views  # fte_lane routed, two ECO rounds, extracted, GDS and timing views
     make top-eco              # fte_top on the lane's views, routed, two ECO rounds, GDS (release 1.0)
-    make top-taps             # the supply-tap ECO on a copy of that database, extracted, GDS (release 1.1)
+    make top-taps             # a third ECO round, the band step and the supply-tap ECO, extracted, GDS
     make signoff              # all of the above from a clean checkout, sign-off of the lane and the ECO's top, own checks
     make own-final            # scan, BIST, four-state, floorplan and flat timing checks on the final files
     make rebuffer-chains      # chained rebuffers at global route and in the final databases, timed
@@ -146,10 +141,12 @@ The stages after the clock tree are in `flow/routed.mk`: repair at the slow
 and fast corners together, hold repair in shift and capture, global and
 detailed routing with antenna repair, extraction in sessions of their own,
 the ECO, and a second ECO round on a fresh extraction in a folder of its own
-(`build/fte_lane_eco`, `build/fte_top_eco`), whose database and GDS are the
-level's final ones. For release 1.1, `eco/supply_taps.mk` copies the
-top's final database into `build/fte_top_taps` and runs the supply-tap ECO
-on it; that database and its GDS are the top that is handed off. The
+(`build/fte_lane_eco`, `build/fte_top_eco`); the lane's is its final
+database and GDS. The top has a third round (`build/fte_top_eco3`), and
+`eco/supply_taps.mk` then routes again any signal net on TopMetal2 in the
+supply-stub bands (`build/fte_top_band`), copies that database into
+`build/fte_top_taps` and runs the supply-tap ECO on it; that database and
+its GDS are the top that is handed off. The
 project's own flat timing script across both levels is `tests/flat_timing`.
 
 ## Test command
@@ -164,7 +161,7 @@ lane through global placement and holds it to the floorplan and scan targets
 --early`), runs the early sign-off on the top's synthesized netlist, the
 model check, a fresh run of the test case generators against the committed
 cases, the four-state reset check and the peak divider's proof. It ends with a line of the form
-`N passed, N failed`; the run on the records of release 1.5 (code of commit 914d470) gave 28 passed, 0 failed
+`N passed, N failed`; the run on the records of release 1.6 (code of commit 54a08c2) gave 28 passed, 0 failed
 beside other runs.
 
 ## Hand-off views
@@ -192,50 +189,47 @@ holds it to 2%.
 
 ## Open items
 
-Both levels give SIGNOFF PASS. `signoff/pending` holds the one own check
-that fails. What the sign-off and the own checks leave out, and the
-weaknesses known:
+Both levels give SIGNOFF PASS, every own check passes, and
+`signoff/pending` is empty. What the sign-off and the own checks leave
+out, and the weaknesses known:
 
-- The top's starting utilization is 54.51% of its own area at floorplan,
-  against 54% within half a point (`scripts/check_floorplan.tcl`). The
-  outline was fixed on the frozen netlist, and the look-ahead divider added
-  about 8,900 um2 of cells. The channels are at 39.36 um against a limit of
-  40 um, so the core cannot widen by much. One more 0.48 um track in each
-  channel would give 54.4%, but a trial of it stopped at placement on the
-  supply check (PSM-0069): the top's centre moved by 0.72 um, and the
-  Metal1 rails in the gap between the transform memories no longer reached
-  a TopMetal1 strap (runs/fte_top_divider15.rst). On this branch the core
-  is one row taller instead, which keeps its width and strap grid and gives
-  54.04%. The die is then 3,365.76 x 1,693.44 um (5,699,713 um2, against at
-  most 5,740,000), a ratio of 1.99 where the core had been rounded up to
-  whole rows before.
-- Setup margin at the top is thin: +0.005 ns at slow in sign-off and
-  +0.004 ns flat, on the transform's unit sums. The divider has +0.16 ns.
+- Setup margin at the top is +0.126 ns at slow in sign-off and +0.123 ns
+  flat, on a transform unit's product register, with the peak divider next
+  (+0.134 ns flat). Three ECO rounds were needed on this layout, the last
+  for the transform's rank registers, paths of 25 cells from a transform
+  memory's read register (runs/fte_top_divider15.rst).
 - The top's tree pads its branches on placement estimates, and routed, the
-  lanes' `clk` pins came 69 ps apart on release 1.5's layout. The ECO
-  slows the early lanes' taps by one drive (runs/fte_top_divider15.rst), but
-  it cannot speed up a late lane or a late region of the top. Core skew is
-  0.581 ns against 0.6 ns.
+  lanes' `clk` pins came apart again: on this layout the ECO slowed lane
+  0's tap by one drive (runs/release.rst). It cannot speed up a late lane
+  or a late region of the top. Core skew is 0.522 ns against 0.6 ns.
 - The lane's setup margin is set by `scan_en` in capture: +0.161 ns
-  through its seven-buffer tree. Hold is thin in the lane (+0.027 ns); at
-  the top it is +0.022 ns at fast in sign-off and in flat timing.
-- The top's detailed routing took about 110 minutes at 8 threads, in three
+  through its seven-buffer tree. Flat, `scan_en` into capture has
+  +0.201 ns (1.5: +0.775 ns). Hold is thin in the lane (+0.027 ns); at the
+  top it is +0.047 ns at fast in sign-off and +0.036 ns in flat timing.
+- The router is not kept out of the supply-stub bands: global and detailed
+  routing may put signal wires on TopMetal2 there, and the band step
+  routes them again afterwards (one net on this layout). A net that cannot
+  be routed around the band stops the flow there, and the detour is timed
+  only by the sign-off after it.
+- The top's detailed routing took about 75 minutes at 8 threads, in three
   passes for antenna repair.
-- No `--release` run was made on the release 1.5 build.
 - `remove_buffers` cannot run on a globally routed database here: it stops
   with a segmentation fault in the global router's net removal (OpenROAD
   26Q2). The flow unhooks the chained rebuffers by odb inside an
   incremental global route instead (`flow/common/routed.tcl`), and
   `make rebuffer-chains` counts the chains left at global route and in the
-  final databases and times each one left; in the release 1.2 build there
+  final databases and times each one left; in the release 1.6 build there
   were none.
 - The setup repair at global route still strings rebuffers; the flow takes
   them out after it rather than stopping the repair from making them.
 - The ECO's setup repair reads a net that it has edited on placement
   estimates, and its hold repair reads such a net without wire. Neither is
-  the routed figure; the second ECO round on a fresh extraction shows it.
+  the routed figure; only the next round's extraction shows it. In the
+  release 1.6 build the second round read its own fanout buffers as
+  mending every path, and its extraction read -0.278 ns; the third round
+  mended that. A round that errs the same way can still leave a miss.
 - The top's own static drop on `VDD` is 0.941% at full load against its
-  limit of 1% (1.2: 0.941%), since the pins sit at the die edge at the end
+  limit of 1% (1.5: 0.941%), since the pins sit at the die edge at the end
   of 20 um stubs (runs/supply_taps.rst). The combined figure at 1.25 times
   full load is 1.259%, against 2%.
 - The ring connections in the integration notes are worked examples; the
@@ -246,15 +240,17 @@ weaknesses known:
   macro still holds, an internal tag counter bit and a reset that every fit
   start repeats, none of which shows at the ports.
 - The lane's TopMetal1 straps were left at 3 um: the combined drop at 1.25
-  times full load is 1.258% on VDD against 2%, so the margin is not needed.
+  times full load is 1.259% on VDD against 2%, so the margin is not needed.
 - CI does not run gate simulation, so a bench fault of the gate-netlist
   kind shows only in a full sign-off run.
 - DRC: metal density is not checked and there is no fill. The lanes are
   black boxes in the top's DRC; the lane's GDS is checked by the lane's own
   run, whose `--record` run ran the kit's main and extra rules (862, clean).
-  A `--release` run leaves the extra rules out above 10,000 cells, so both
-  levels' `--release` runs ran the main rules only (590); the `--record`
-  runs of the same build ran both.
-- `make views` ran on the release 1.2 build and wrote all 26 views with every
+  A `--release` run leaves the extra rules out above 10,000 cells, so the
+  lane's `--release` run of the release 1.6 build ran the main rules only
+  (590); the `--record` runs of the same build ran both. The top's
+  `--release` run of this build had not ended when these records were
+  written.
+- `make views` ran on the release 1.6 build and wrote all 26 views with every
   check passing; the views are not committed. The top's views come from the
-  ECO's database.
+  supply-tap ECO's database.
