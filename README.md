@@ -33,11 +33,11 @@ One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
 3105e1a, resumed once in the same folder on 54a08c2, made release 1.6
 (runs/release.rst).
 
-- `fte_lane`: **SIGNOFF PASS** (29 checks). Its databases are
+- `fte_lane`: **SIGNOFF PASS** (29 checks; with `--release`, 30). Its databases are
   byte-identical to releases 1.3, 1.4 and 1.5: setup +0.161 ns at slow, in
   `capture` on `scan_en`, and +0.338 ns in the other modes; hold
   +0.027 ns.
-- `fte_top_taps`: **SIGNOFF PASS** (31 checks).
+- `fte_top_taps`: **SIGNOFF PASS** (31 checks; with `--release`, 32).
   - Setup +0.126 ns at slow, hold +0.047 ns at fast and +0.179 ns at
     slow.
   - DRC with the kit's main and extra rules, LVS, gate simulation and
@@ -77,7 +77,7 @@ are in runs/release.rst; the rows below give 1.5's where they differ.
 | lane, full sign-off | SIGNOFF PASS | **PASS**, 29 passed, databases byte-identical to 1.3's, 1.4's and 1.5's; `--release` PASS (30) | release |
 | lane setup and hold, every mode, three corners | 0 | setup +0.161 ns at slow in `capture` (`scan_en`), +0.338 ns in the other modes; hold +0.027 ns | release |
 | lane electrical, DRC, LVS, routing, antennas, power | within limits, clean, clean, 0, none | pass, clean, clean, 0, none, 36.1 mW | release |
-| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **PASS**, 31 checks (1.5: PASS, 31) | release |
+| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **PASS**, 31 checks; `--release` PASS (32) | release |
 | top setup and hold, every mode, three corners | 0 | setup +0.126 ns at slow (`u_xform.g_unit[1].product_low_im[23]`); hold +0.047 ns at fast and +0.179 ns at slow (1.5: setup +0.005 ns, hold +0.022 ns) | release |
 | top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean with the kit's main and extra rules (862 rules), pass, pass, clean, pass, 199.9 mW | release |
 | `scan_en` into capture, both levels | 0, settle time of three `clk` periods | lane +0.161 ns; flat across both levels +0.201 ns setup and +0.722 ns hold at slow (1.5: +0.775 and +0.684 ns) | release, sign-off and flat timing |
@@ -246,11 +246,9 @@ out, and the weaknesses known:
 - DRC: metal density is not checked and there is no fill. The lanes are
   black boxes in the top's DRC; the lane's GDS is checked by the lane's own
   run, whose `--record` run ran the kit's main and extra rules (862, clean).
-  A `--release` run leaves the extra rules out above 10,000 cells, so the
-  lane's `--release` run of the release 1.6 build ran the main rules only
-  (590); the `--record` runs of the same build ran both. The top's
-  `--release` run of this build had not ended when these records were
-  written.
+  A `--release` run leaves the extra rules out above 10,000 cells, so both
+  levels' `--release` runs of the release 1.6 build ran the main rules only
+  (590); the `--record` runs of the same build ran both.
 - `make views` ran on the release 1.6 build and wrote all 26 views with every
   check passing; the views are not committed. The top's views come from the
   supply-tap ECO's database.
