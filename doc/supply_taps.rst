@@ -12,9 +12,13 @@ No cell moves, and the logic, the outline and the signal pins stay as they
 are.
 
 The ECO is ``eco/supply_taps.tcl``, run by ``make top-taps`` on a copy of
-the 1.0 top's final database (``build/fte_top_eco/final.odb``). Its results
-are in ``build/fte_top_taps``, and ``signoff/fte_top_taps.toml`` signs them
-off against the top's own limits.
+the top's routed database before it: until release 1.5 the second ECO
+round's (``build/fte_top_eco/final.odb``), since release 1.6 that of the
+band step (``build/fte_top_band/final.odb``, ``eco/supply_band.tcl``),
+which follows a third ECO round and routes again any signal net on
+TopMetal2 between an edge and the strap behind the outermost one. Its
+results are in ``build/fte_top_taps``, and ``signoff/fte_top_taps.toml``
+signs them off against the top's own limits.
 
 Structure
 ---------
@@ -130,7 +134,7 @@ Checks
 ------
 
 ``signoff/fte_top_taps.toml`` includes the top's locked limits. Its
-``[frozen]`` table starts from the 1.0 database and keeps the base layers
+``[frozen]`` table starts from that database and keeps the base layers
 (the same cells in the same places), the logic, the outline and the signal
 pins. Its goals hold cells added, removed and moved at zero. The floorplan
 check (``scripts/check_floorplan.tcl``) holds each supply pin shape to the

@@ -358,7 +358,7 @@ status bit table.
 
 The tables below are regenerated on new netlists with::
 
-   scripts/test_map.py --top build/fte_top_eco/final.v --lane build/fte_lane_eco/final.v --run "RUN"
+   scripts/test_map.py --top build/fte_top_taps/final.v --lane build/fte_lane_eco/final.v --run "RUN"
 
 where RUN names the run that wrote the netlists. Databases (``.odb``) are
 accepted as well. To simulate other netlists than the ones below, write their

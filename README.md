@@ -33,10 +33,10 @@ One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
 3105e1a, resumed once in the same folder on 54a08c2, made release 1.6
 (runs/release.rst).
 
-- `fte_lane`: **SIGNOFF PASS** (29 checks; with `--release`, 30). Its databases are
-  byte-identical to releases 1.3, 1.4 and 1.5: setup +0.161 ns at slow, in
-  `capture` on `scan_en`, and +0.338 ns in the other modes; hold
-  +0.027 ns.
+- `fte_lane`: **SIGNOFF PASS** (29 checks; with `--release`, 30). Its
+  databases are byte-identical to releases 1.3, 1.4 and 1.5: setup
+  +0.161 ns at slow, in `capture` on `scan_en`, and +0.338 ns in the other
+  modes; hold +0.027 ns.
 - `fte_top_taps`: **SIGNOFF PASS** (31 checks; with `--release`, 32).
   - Setup +0.126 ns at slow, hold +0.047 ns at fast and +0.179 ns at
     slow.
