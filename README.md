@@ -212,7 +212,7 @@ out, and the weaknesses known:
   be routed around the band stops the flow there, and the detour is timed
   only by the sign-off after it.
 - The top's detailed routing took about 75 minutes at 8 threads, in three
-  passes for antenna repair.
+  passes, two of them after antenna repair.
 - `remove_buffers` cannot run on a globally routed database here: it stops
   with a segmentation fault in the global router's net removal (OpenROAD
   26Q2). The flow unhooks the chained rebuffers by odb inside an
