@@ -10,7 +10,7 @@
 after_tree_tcl := $(common_tcl) flow/common/routed.tcl flow/common/scale_spef.py
 repair_tcl := $(after_tree_tcl) flow/common/repair.tcl flow/common/checks.tcl
 hold_tcl := $(after_tree_tcl) flow/common/hold.tcl
-groute_tcl := $(after_tree_tcl) flow/common/groute.tcl flow/common/checks.tcl
+groute_tcl := $(after_tree_tcl) flow/common/groute.tcl flow/common/diodes.tcl flow/common/checks.tcl
 droute_tcl := $(after_tree_tcl) flow/common/droute.tcl flow/common/checks.tcl
 final_tcl := $(after_tree_tcl) flow/common/extraction.tcl flow/common/final.tcl flow/common/eco.tcl flow/common/checks.tcl
 extract_tcl := $(after_tree_tcl) flow/common/extract.tcl flow/common/extraction.tcl

@@ -10,7 +10,9 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# a level's own step ahead of routing (the top's antenna diodes)
+source $::env(FLOW_DIR)/common/diodes.tcl
+
+# a level's own step ahead of routing
 if {[file exists $block_dir/groute.tcl]} {
   source $block_dir/groute.tcl
 }
