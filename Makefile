@@ -224,7 +224,7 @@ signoff:
 	wait $$lane_run || status=1; \
 	tail -n 1 build/signoff_fte_lane.log; \
 	signoff run signoff/fte_top_taps.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_fte_top_taps.log 2>&1 & top_run=$$!; \
-	$(MAKE) -k own-final > build/own_final.log 2>&1 || status=1; \
+	$(MAKE) -k -j 3 own-final antenna-lane antenna-top > build/own_final.log 2>&1 || status=1; \
 	tail -n 3 build/own_final.log; \
 	wait $$top_run || status=1; \
 	tail -n 1 build/signoff_fte_top_taps.log; \
@@ -242,6 +242,18 @@ own-final:
 	DESIGN=fte_lane PLACED_DB=build/fte_lane_eco/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	DESIGN=fte_top PLACED_DB=$(TAPS)/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	$(MAKE) flat-timing
+
+# The kit's antenna deck on each final GDS, counting a diode or driver only
+# from the metal that joins it, so that nets across an SRAM's or a lane's
+# edge are judged with the metal and gates inside
+.PHONY: antenna-strict antenna-lane antenna-top
+antenna-strict: antenna-lane antenna-top
+
+antenna-lane:
+	ANTENNA_THREADS=2 scripts/antenna_strict.sh build/fte_lane_eco/final.gds fte_lane build/final_checks/antenna_lane
+
+antenna-top:
+	ANTENNA_THREADS=4 scripts/antenna_strict.sh $(TAPS)/final.gds fte_top build/final_checks/antenna_top
 
 # chained rebuffers at global route and in the final database of each
 # level, and the worst slack at slow through each chain left in the final

@@ -49,12 +49,14 @@ ci-top-flow:
 	$(call signoff_check,top_early,signoff/fte_top.toml,--early build/fte_top/synth.v)
 
 # the model against its Python reference, the test cases against their
-# generators, the four-state reset check and the peak divider's proof
+# generators, the four-state reset check, the peak divider's proof and the
+# strict antenna check on drawn faults
 ci-own:
 	$(call own_check,model_check,python3 tests/cases/check_model.py)
 	$(call own_check,test_cases,$(MAKE) --no-print-directory ci-cases)
 	$(call own_check,four_state,bash tests/four_state/run.sh)
 	$(call own_check,peak_divider,bash tests/peak_divider/run.sh)
+	$(call own_check,antenna_test,env OUT=$(CI_OUT)/antenna_test bash tests/antenna/run.sh)
 
 # The generators write into their own folder, so they run on a copy, which
 # must then equal the committed files.
