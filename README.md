@@ -111,7 +111,7 @@ outlines of both levels are in the plan (Measured outline).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top and lane testbenches, the reference model `fte_model_pkg` |
 | `tests/cases/` | generated test inputs and their generator, with the model's Python reference |
-| `tests/four_state/`, `tests/faults/`, `tests/scan/`, `tests/mbist/`, `tests/peak_divider/` | the project's own checks |
+| `tests/four_state/`, `tests/faults/`, `tests/scan/`, `tests/mbist/`, `tests/peak_divider/`, `tests/antenna/` | the project's own checks |
 | `constraints/` | SDC for each level, selecting the mode by `SIGNOFF_MODE` |
 | `flow/` | OpenROAD stage scripts (`common/`, and setup, floorplan, power grid and clock files per level) |
 | `eco/` | the band step and the supply-tap ECO (since release 1.1), run by make on a copy of the top's last ECO round |
@@ -133,6 +133,7 @@ of its inputs changes.
     make top-taps             # a third ECO round, the band step and the supply-tap ECO, extracted, GDS
     make signoff              # all of the above from a clean checkout, sign-off of the lane and the ECO's top, own checks
     make own-final            # scan, BIST, four-state, floorplan and flat timing checks on the final files
+    make antenna-strict       # the strict antenna check on both final GDS files
     make rebuffer-chains      # chained rebuffers at global route and in the final databases, timed
     make lane-synth FIT_WIDTH=18   # a trial width in a folder of its own
     make lane-picture top-picture PICTURE_STAGE=final
@@ -160,7 +161,12 @@ lane through global placement and holds it to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`) and to its constraints (`signoff run
 --early`), runs the early sign-off on the top's synthesized netlist, the
 model check, a fresh run of the test case generators against the committed
-cases, the four-state reset check and the peak divider's proof. It ends with a line of the form
+cases, the four-state check, the peak divider's proof and the strict
+antenna check's test on drawn faults (`tests/antenna`). The four-state check
+runs four columns through the engine after reset with every output watched
+for unknown values, then the same bench without reset and on a copy of the
+transform unit without the reset of `split_pending`, both of which must
+fail. It ends with a line of the form
 `N passed, N failed`; the run on the records of release 1.6 (code of commit 54a08c2) gave 28 passed, 0 failed
 beside other runs.
 
@@ -234,7 +240,11 @@ out, and the weaknesses known:
   full load is 1.259%, against 2%.
 - The ring connections in the integration notes are worked examples; the
   chip's own ring must still reach all twenty pin shapes.
-- The four-state reset check simulates the RTL, not the final netlist. The
+- The four-state check simulates the RTL, not the final netlist, and runs
+  one column for each lane at full rate without BIST, column errors or
+  backpressure, so a flop without reset that only those paths read is not
+  seen there. It simulates Yosys' elaboration, whose multiplexers merge
+  unknown values more pessimistically than the RTL's `if` statements. The
   ECO changes no logic (the frozen and equivalence checks of its sign-off).
 - The remaining mutant survivors are read-register reloads of data that the
   macro still holds, an internal tag counter bit and a reset that every fit
