@@ -24,6 +24,10 @@ decks=${PDK_ROOT:-}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$decks/antenna.drc" ] || fail "no antenna deck under $decks"
 mkdir -p "$out" || fail "cannot make $out"
 
+# The deck takes a relative report path from the GDS's folder.
+gds=$(realpath "$gds")
+out=$(realpath "$out")
+
 # Strict deck
 # The deck is written outside the kit, so its script_dir is pinned to the
 # kit's folder, where it reads the rule values.

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Strict antenna check on drawn gates, each of which must give its verdict
 set -u
-out=${OUT:-build/antenna_test}
+out=$(realpath -m ${OUT:-build/antenna_test})
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p $out
 
