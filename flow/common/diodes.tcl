@@ -41,7 +41,10 @@ proc microns_of {dbu} {
 # SRAM input pins
 # Their diodes go in the first rows of the halo under the pins, which is
 # cleared for them and then closed again behind them, so that later
-# legalisation keeps other cells out of the pin channel.
+# legalisation keeps other cells out of the pin channel. A band of 2.4 um
+# at the pin edge stays blocked: a cell's NWell reaches 0.39 um past its
+# row, and the macro's NWell needs 1.8 um of PWell to it (NW.b1 in the
+# lane's sign-off run).
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu $sram_halo]
 set halo_corner [ord::microns_to_dbu 2.4]
@@ -67,6 +70,9 @@ foreach sram [$block getInsts] {
   if {!$cleared} {
     error "[$sram getName]: no halo blockage at its pin edge"
   }
+  set band [ord::microns_to_dbu 2.4]
+  odb::dbBlockage_create $block [lindex $wanted 0] [expr {$south ? $edge - $band : $edge}] \
+    [lindex $wanted 2] [expr {$south ? $edge : $edge + $band}]
   set diodes {}
   set row_height [$diode_master getHeight]
   foreach iterm [$sram getITerms] {
