@@ -172,6 +172,15 @@ wire across the block. Because TopMetal2 is the top layer of the kit, no
 chip supply strap can pass over the block either. The parent reaches every
 pin from outside the die edge on the pin's own layer.
 
+The abstract carries no antenna values. Inside the block every gate that an
+input pin drives has an antenna diode beside it, so a long chip wire into an
+input pin does not put the block's gates at risk. An output's driver
+reaches its pin only through the pin's own layer (Metal3 or Metal4), which
+the chip's wiring below that layer does not see, so the chip must protect
+its own gates on an output net. Inside the top, each lane input pin, each
+SRAM input pin and each top gate that a lane drives has a diode beside it
+too.
+
 Supply
 ------
 

@@ -1,0 +1,79 @@
+Antenna diodes at macro edges (release 1.7)
+===========================================
+
+The sign-off's antenna check is OpenROAD's ``check_antennas``, which reads
+an SRAM and a hardened lane from their LEF alone. A net that crosses an
+SRAM's or a lane's edge is therefore judged without the metal and gates
+inside the macro. The kit's KLayout antenna deck sees them, but passes most
+such nets, because it counts a diode or driver even where only a higher
+metal joins it to the gate. ``scripts/antenna_strict.sh`` runs that deck
+with both points changed (each layer's ratio is zero only where a diffusion
+of more than 0.16 um2 joins the gate through the layers up to that one).
+
+Release 1.6
+-----------
+
+The lane of release 1.6 was built again from a clean checkout of 08ce83a
+(``make lane-eco THREADS=4``, from the same ``hold_capture.odb`` as the
+1.7 build, whose stages up to there are unchanged). The strict check fails
+on it, with three SRAM input gates over the limit (each gate is listed once
+per layer and once per transistor)::
+
+    FAIL    Ant.b_Metal3       ratio 233.68         at (386.870, 154.137) um
+    FAIL    Ant.b_Metal3       ratio 251.13         at (408.290, 151.502) um
+    FAIL    Ant.b_Metal4       ratio 249.45         at (682.130, 699.830) um
+    antenna_strict: FAIL 28 failing, 36 standing within 1.1 times the limit, 31 rules, top cell fte_lane
+
+The first two lie inside ``u_model.u_macro`` below its address pins, the
+third inside ``g_spectrum[1].u_spectrum.u_macro``. The check gives the gate,
+not the pin, so the net is not named. The SRAM's own wire takes up to 41%
+of the limit, and the repair after global routing holds the outer wire to
+70% of it, with the SRAM's gate area from its LEF, so a net on which the
+driver joins only on Metal4 can end over the limit.
+
+The top of release 1.6 was not built again, so its nets are not listed
+here. A top net into a lane input reaches gates inside the lane, whose gate
+area the top's ``check_antennas`` does not have, and the top's diode beside
+the lane pin counts only from the layer that joins it.
+
+Fix
+---
+
+``flow/common/diodes.tcl`` runs at both levels before global routing. It
+puts an ``sg13g2_antennanp`` beside each of these gates:
+
+* every SRAM input pin, in the first rows of the SRAM's halo under its
+  pins, which is cleared for them and then closed again behind them;
+* every gate driven by an input port;
+* at the top, every lane input pin (2 um above it) and every top gate that
+  a lane output drives, as release 1.6 did.
+
+A band of 2.4 um at an SRAM's pin edge stays blocked. The first build of
+the step put a diode row 2 um under the trig table, and the lane's sign-off
+run failed DRC on it::
+
+    fail rule/NW.b1: 1 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (212.96, 1165.41) in fte_lane
+
+A cell's NWell reaches 0.39 um past its row, and there the macro's NWell
+is near its edge. With the band, the nearest diode row ends 3.78 to
+5.96 um from an SRAM's pin edge in the lane.
+
+The step adds 729 diodes in the lane (622 at SRAM pins, farthest 13.5 um
+from its pin) and 1,625 at the top. The repair after the lane's global
+routing then adds 42 diodes, against 81 on the same database without the
+step.
+
+Lane
+----
+
+On the lane of the 1.7 build (commit 54f755d) the strict check passes,
+with one gate of ``u_model.u_macro`` at 201.89 from Metal2 up, within the
+1.1 times the limit that may stand::
+
+    stands  Ant.b_Metal2       ratio 201.89         at (760.240, 187.738) um
+    antenna_strict: PASS 0 failing, 12 standing within 1.1 times the limit, 31 rules, top cell fte_lane
+
+KLayout took 309 s on two threads (253 s on the 1.6 lane). After the
+lane's second ECO round the flow's extraction reads setup +0.337 ns at
+slow and hold +0.027 ns at fast, against +0.339 ns and +0.022 ns for the
+1.6 lane built again.

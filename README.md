@@ -253,6 +253,16 @@ out, and the weaknesses known:
   times full load is 1.259% on VDD against 2%, so the margin is not needed.
 - CI does not run gate simulation, so a bench fault of the gate-netlist
   kind shows only in a full sign-off run.
+- The sign-off's antenna check (`check_antennas`) reads an SRAM and a
+  lane from their LEF alone, so a net across their edges is judged
+  without the metal and gates inside them, and the kit's antenna deck
+  passes most such nets. This stands open in `signoff/pending` as a
+  `tool:` row, and the project's strict antenna check
+  (`make antenna-strict`, `scripts/antenna_strict.sh`) stands in on both
+  final GDS files (runs/antenna_diodes.rst). It runs in `make signoff`
+  only, since CI has no GDS; CI runs its test on drawn faults. It reports
+  the gate's location, not the net, and an item inside a lane once, at
+  the first of the four lanes.
 - DRC: metal density is not checked and there is no fill. The lanes are
   black boxes in the top's DRC; the lane's GDS is checked by the lane's own
   run, whose `--record` run ran the kit's main and extra rules (862, clean).
