@@ -470,3 +470,30 @@ area after the stage, macros aside.
      - 0
      - 0
      - 653,041
+   * - lane_16_rebuilt, the release 1.6 lane built again from 08ce83a on the 1.7 build's ``hold_capture.odb`` (runs/antenna_diodes.rst)
+     - fte_lane, 74f7dcb, flow 08ce83a
+     - second ECO round, GDS; strict antenna check FAIL, three SRAM input gates over the limit (251.13 at most, 28 items)
+     - +0.339 (flow's extraction)
+     -
+     - +0.022 (fast)
+     - 0
+     - 0
+     -
+   * - diode_step_dev, first lane build of the antenna diode step, 7412cae (runs/antenna_diodes.rst)
+     - fte_lane, 74f7dcb, flow 7412cae
+     - second ECO round, sign-off FAIL on DRC alone (one NW.b1 under the trig table's pin edge); stopped with the top in detailed routing
+     - +0.336 (flow's extraction), +0.067 (sign-off)
+     -
+     - +0.024 (fast)
+     - 0
+     - 1
+     -
+   * - lane 1.7, release build of the lane with the diode step, 54f755d (runs/antenna_diodes.rst)
+     - fte_lane, 74f7dcb, flow 54f755d
+     - second ECO round, SIGNOFF PASS (29), ``--release`` PASS (30); strict antenna check PASS (0 failing, one gate standing at 201.89)
+     - +0.337 (flow's extraction), +0.076 (sign-off, ``capture`` on ``scan_en``)
+     -
+     - +0.038 (fast)
+     - 0
+     - 0
+     - 291,030
