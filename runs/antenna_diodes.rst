@@ -26,10 +26,11 @@ per layer and once per transistor)::
 
 The first two lie inside ``u_model.u_macro`` below its address pins, the
 third inside ``g_spectrum[1].u_spectrum.u_macro``. The check gives the gate,
-not the pin, so the net is not named. The SRAM's own wire takes up to 41%
-of the limit, and the repair after global routing holds the outer wire to
-70% of it, with the SRAM's gate area from its LEF, so a net on which the
-driver joins only on Metal4 can end over the limit.
+not the pin, so the net is not named. The repair after global routing
+holds the wire outside the SRAM to 70% of the limit (``-ratio_margin
+30``), with the SRAM's gate area from its LEF, but the wire inside the
+macro counts too, so a net on which the driver joins only on Metal4 can
+end over the limit.
 
 The top of release 1.6 was not built again, so its nets are not listed
 here. A top net into a lane input reaches gates inside the lane, whose gate
@@ -77,3 +78,67 @@ KLayout took 309 s on two threads (253 s on the 1.6 lane). After the
 lane's second ECO round the flow's extraction reads setup +0.337 ns at
 slow and hold +0.027 ns at fast, against +0.339 ns and +0.022 ns for the
 1.6 lane built again.
+
+Top
+---
+
+The strict check passes on the top's supply-tap GDS of the 1.7 build, with
+the lanes' layout merged in. Two gates stand: the lane gate above, and one
+top gate at 201.51 from Metal3 up::
+
+    stands  Ant.b_Metal3       ratio 201.51         at (1942.965, 1426.020) um
+    antenna_strict: PASS 0 failing, 22 standing within 1.1 times the limit, 31 rules, top cell fte_top
+
+KLayout took 961 s on four threads. The same check on the top's detailed
+routing, before the ECO rounds, gave the same 22 items. Global routing
+reads setup -0.364 ns on estimates, detailed routing -0.427 ns, and the
+first ECO round brings the top to +0.043 ns.
+
+Keep-out
+--------
+
+The plan keeps a halo of at least 20 um on the pin side of each macro, and
+the floorplan check on the final databases now fails on all seven SRAMs::
+
+    keep_out       u_trig.u_macro 2.4 um on the south (pin) side                        FAIL
+    keep_out       u_xform.g_memory[0].u_memory.u_macro 2.4 um on the south (pin) side  FAIL
+
+The diodes stand in the halo's first rows, and only the 2.4 um band and
+the rows behind the diodes are blocked. The check runs in CI on the lane's
+global placement, where there are no diodes yet, so CI passes. This miss
+stands in ``signoff/pending``.
+
+Diodes past the halo (trial)
+----------------------------
+
+A trial lane put each SRAM pin diode in the first free row past the 20 um
+halo, at the pin's x, and left the halo as the floorplan made it (a copy of
+``flow/common/diodes.tcl`` with the clearing, the band and the second
+blockage taken out). It ran from the 1.7 build's ``hold_capture.odb``
+through both ECO rounds at four threads. Legalisation moved cells by up to
+53.9 um around the diode rows. Against the 1.7 lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.7 lane (diodes in the halo)
+     - trial (diodes past the halo)
+   * - global route, setup at slow (estimates)
+     - -0.541 ns
+     - -0.121 ns
+   * - diodes from the repair after global routing
+     - 42
+     - 6
+   * - second ECO round, setup at slow, hold at fast
+     - +0.337 ns, +0.027 ns
+     - +0.394 ns, +0.019 ns
+   * - keep-out on the pin side
+     - 2.4 um
+     - 20.0 um at all four SRAMs
+   * - strict antenna check
+     - PASS, one gate standing at 201.89
+     - PASS, none standing
+
+The nearest cell to an SRAM pin edge is then 20.34 to 22.68 um away. The
+trial had no sign-off run and the top was not laid out on it.
