@@ -141,4 +141,6 @@ through both ECO rounds at four threads. Legalisation moved cells by up to
      - PASS, none standing
 
 The nearest cell to an SRAM pin edge is then 20.34 to 22.68 um away. The
-trial had no sign-off run and the top was not laid out on it.
+trial had no sign-off run and the top was not laid out on it. The flow
+takes this placement after release 1.7; its diode step is the trial's,
+less an unused helper.

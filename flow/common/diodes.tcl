@@ -34,21 +34,11 @@ proc add_sink_diodes {net driver} {
   }
 }
 
-proc microns_of {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
 # SRAM input pins
-# Their diodes go in the first rows of the halo under the pins, which is
-# cleared for them and then closed again behind them, so that later
-# legalisation keeps other cells out of the pin channel. A band of 2.4 um
-# at the pin edge stays blocked: a cell's NWell reaches 0.39 um past its
-# row, and the macro's NWell needs 1.8 um of PWell to it (NW.b1 in the
-# lane's sign-off run).
+# Their diodes go in the first free rows past the halo, at each pin's x,
+# so that the halo stays clear for the pins' routes.
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu $sram_halo]
-set halo_corner [ord::microns_to_dbu 2.4]
-set sram_diodes {}
 foreach sram [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
     continue
@@ -56,24 +46,6 @@ foreach sram [$block getInsts] {
   set box [$sram getBBox]
   set south [expr {[$sram getOrient] eq "R0"}]
   set edge [expr {$south ? [$box yMin] : [$box yMax]}]
-  set wanted [list [expr {[$box xMin] - $halo_corner}] [expr {$south ? $edge - $halo : $edge}] \
-    [expr {[$box xMax] + $halo_corner}] [expr {$south ? $edge : $edge + $halo}]]
-  set cleared 0
-  foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    if {[list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] eq $wanted} {
-      odb::dbBlockage_destroy $blockage
-      set cleared 1
-      break
-    }
-  }
-  if {!$cleared} {
-    error "[$sram getName]: no halo blockage at its pin edge"
-  }
-  set band [ord::microns_to_dbu 2.4]
-  odb::dbBlockage_create $block [lindex $wanted 0] [expr {$south ? $edge - $band : $edge}] \
-    [lindex $wanted 2] [expr {$south ? $edge : $edge + $band}]
-  set diodes {}
   set row_height [$diode_master getHeight]
   foreach iterm [$sram getITerms] {
     set net [signal_net $iterm]
@@ -81,34 +53,8 @@ foreach sram [$block getInsts] {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    set y [expr {$south ? $edge - $row_height : $edge}]
-    lappend diodes [list [add_diode $net [expr {$x - [$diode_master getWidth] / 2}] $y] $x]
-  }
-  lappend sram_diodes [list $sram $south $edge $wanted $diodes]
-}
-detailed_placement
-
-foreach entry $sram_diodes {
-  lassign $entry sram south edge wanted diodes
-  lassign $wanted left low right high
-  set farthest 0
-  foreach pair $diodes {
-    lassign $pair diode x
-    set area [$diode getBBox]
-    set reach [expr {$south ? $edge - [$area yMin] : [$area yMax] - $edge}]
-    set farthest [expr {max($farthest, $reach, abs(([$area xMin] + [$area xMax]) / 2 - $x))}]
-    if {$south} {
-      set high [expr {min($high, [$area yMin])}]
-    } else {
-      set low [expr {max($low, [$area yMax])}]
-    }
-  }
-  puts [format "%s: %d pin diodes, farthest %.2f um from its pin" [$sram getName] [llength $diodes] [microns_of $farthest]]
-  if {$farthest > $halo} {
-    error "[$sram getName]: a pin diode was placed outside the halo"
-  }
-  if {$high > $low} {
-    odb::dbBlockage_create $block $left $low $right $high
+    set y [expr {$south ? $edge - $halo - $row_height : $edge + $halo}]
+    add_diode $net [expr {$x - [$diode_master getWidth] / 2}] $y
   }
 }
 

@@ -28,12 +28,14 @@ the SRAMs' keep-out (below).** Release 1.7 changes three things since 1.6:
   and fails on RTL whose `split_pending` has no reset, which the old check
   and every CI test passed.
 
-The diodes of the SRAM input pins stand in the first rows of each SRAM's
-halo, 3.78 to 5.96 um from the pin edge, so the keep-out on the pin side is
-2.4 um against the plan's 20 um. This miss stands in `signoff/pending`.
-A trial lane with those diodes placed past the halo keeps the 20 um, passes
-the strict antenna check with no item standing, and meets timing in its
-ECO; the top has not been laid out that way (runs/antenna_diodes.rst).
+In release 1.7 the diodes of the SRAM input pins stand in the first rows of
+each SRAM's halo, 3.78 to 5.96 um from the pin edge, so the keep-out on the
+pin side is 2.4 um against the plan's 20 um. This miss stands in
+`signoff/pending`. The flow now places those diodes in the first free rows
+past the halo instead. A lane built that way keeps the 20 um, passes the
+strict antenna check with no item standing and reads +0.394 ns after its
+ECO, but it had no sign-off run, and the top has not been built on this
+flow (runs/antenna_diodes.rst).
 
 One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout,
 restarted on 54f755d in the same folder, made release 1.7
