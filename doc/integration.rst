@@ -630,8 +630,8 @@ Sign-off
 In the release 1.7 build both levels give SIGNOFF PASS. The lane's sign-off
 run (``signoff/fte_lane.toml``) gives SIGNOFF PASS with 29 checks, and the
 top's run on the supply-tap database (``signoff/fte_top_taps.toml``)
-SIGNOFF PASS with 31 checks, on the kit's own cell and SRAM views; the
-lane's passes with ``--release`` too. The top's run holds the cells, logic,
+SIGNOFF PASS with 31 checks, on the kit's own cell and SRAM views; both
+pass with ``--release`` too. The top's run holds the cells, logic,
 outline, signal pins and every layer below TopMetal2 to those of the top
 before the supply-tap change. Flat timing across both levels meets setup,
 hold, skew and insertion in every mode at slow and fast. Setup is

@@ -141,6 +141,9 @@ through both ECO rounds at four threads. Legalisation moved cells by up to
      - PASS, none standing
 
 The nearest cell to an SRAM pin edge is then 20.34 to 22.68 um away. The
-trial had no sign-off run and the top was not laid out on it. The flow
-takes this placement after release 1.7; its diode step is the trial's,
-less an unused helper.
+flow takes this placement after release 1.7 (commit 48ca3ec), and the top
+has not been laid out on it. Its diode step is the trial's,
+less an unused helper. A build of that commit at eight threads, from the
+same ``hold_capture.odb``, gives a lane ``final.odb`` byte-identical to the
+trial's, and its sign-off run gives SIGNOFF PASS, 29 checks, with setup
++0.111 ns at slow (``capture``, on ``scan_en``) and hold +0.027 ns at fast.

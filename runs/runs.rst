@@ -499,7 +499,7 @@ area after the stage, macros aside.
      - 291,030
    * - diodes_past_halo_trial, the lane's SRAM pin diodes past the halo (runs/antenna_diodes.rst)
      - fte_lane, 74f7dcb, flow 63db646 with the trial's diode step
-     - second ECO round, GDS; keep-out 20 um at all four SRAMs, strict antenna check PASS with none standing; no sign-off run
+     - second ECO round, GDS; keep-out 20 um at all four SRAMs, strict antenna check PASS with none standing; the same lane built from 48ca3ec is byte-identical and gives SIGNOFF PASS (29), setup +0.111, hold +0.027
      - -0.121 (groute), +0.394 (flow's extraction)
      -
      - +0.019 (fast)
@@ -508,7 +508,7 @@ area after the stage, macros aside.
      -
    * - release 1.7, release build of 54f755d (runs/release.rst)
      - fte_top_taps, 74f7dcb, flow 54f755d
-     - routed, two ECO rounds (the third found nothing), band step, supply-tap ECO, SIGNOFF PASS (31 checks), DRC with the extra rules clean; lane SIGNOFF PASS (29); own checks pass but both floorplan checks (keep-out 2.4 um at the SRAMs); strict antenna check PASS at both levels
+     - routed, two ECO rounds (the third found nothing), band step, supply-tap ECO, SIGNOFF PASS (31 checks; ``--release`` 32), DRC with the extra rules clean; lane SIGNOFF PASS (29); own checks pass but both floorplan checks (keep-out 2.4 um at the SRAMs); strict antenna check PASS at both levels
      - -0.364 (groute), -0.427 (detailed routing), +0.043 (first ECO round), +0.047 (sign-off)
      - 0
      - +0.029 (fast), +0.079 (slow)

@@ -33,9 +33,9 @@ each SRAM's halo, 3.78 to 5.96 um from the pin edge, so the keep-out on the
 pin side is 2.4 um against the plan's 20 um. This miss stands in
 `signoff/pending`. The flow now places those diodes in the first free rows
 past the halo instead. A lane built that way keeps the 20 um, passes the
-strict antenna check with no item standing and reads +0.394 ns after its
-ECO, but it had no sign-off run, and the top has not been built on this
-flow (runs/antenna_diodes.rst).
+strict antenna check with no item standing and gives SIGNOFF PASS (29
+checks, setup +0.111 ns, hold +0.027 ns), but the top has not been built
+on this flow (runs/antenna_diodes.rst).
 
 One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout,
 restarted on 54f755d in the same folder, made release 1.7
@@ -47,7 +47,7 @@ restarted on 54f755d in the same folder, made release 1.7
 - `fte_top_taps`: **SIGNOFF PASS** (31 checks). Setup +0.047 ns at slow,
   hold +0.029 ns at fast and +0.079 ns at slow. DRC with the kit's main and
   extra rules, LVS, gate simulation and static drop (VDD 0.941% against the
-  top's 1%) pass. Its `--release` run is not yet recorded here.
+  top's 1%) pass. With `--release`, 32 checks pass.
 - Own checks on the final netlists and databases: scan through all 16
   chains, March C- on all 19 memories, the four-state check, the strict
   antenna check at both levels and flat timing across both levels (setup
@@ -85,7 +85,7 @@ runs/signoff.csv). The figures of releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and
 | lane setup and hold, every mode, three corners | 0 | setup +0.076 ns at slow in `capture` (`scan_en`), +0.335 ns in the other modes; hold +0.038 ns (1.6: +0.161, +0.338 and +0.027 ns) | release |
 | lane electrical, DRC, LVS, routing, antennas, power | within limits, clean, clean, 0, none | pass, clean, clean, 0, none, 36.1 mW | release |
 | antennas across SRAM and lane edges, strict count on the final GDS | none over the limit (items up to 1.1 times it stand) | none; lane one gate standing at 201.89, top two gates standing at 201.89 and 201.51 (1.6 lane: three SRAM input gates over, 251.13 at most) | release, `make antenna-strict` |
-| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **PASS**, 31 checks; `--release` not yet recorded | release |
+| top, full sign-off (`fte_top_taps`) | SIGNOFF PASS | **PASS**, 31 checks; `--release` PASS (32) | release |
 | top setup and hold, every mode, three corners | 0 | setup +0.047 ns at slow; hold +0.029 ns at fast and +0.079 ns at slow (1.6: setup +0.126 ns, hold +0.047 ns) | release |
 | top DRC, electrical, crossings, LVS, gate simulation, power | clean, within limits | clean with the kit's main and extra rules, pass, pass, clean, pass, 200.2 mW | release |
 | `scan_en` into capture, both levels | 0, settle time of three `clk` periods | lane +0.076 ns; flat across both levels +0.231 ns setup and +0.826 ns hold at slow (1.6: +0.201 and +0.722 ns) | release, sign-off and flat timing |
