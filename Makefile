@@ -239,8 +239,8 @@ own-final:
 	TEST_MAP_TABLES=$(FINAL_MAP) OUT=build/final_checks/scan tests/scan/run.sh $(FINAL_SIMS)
 	TEST_MAP_TABLES=$(FINAL_MAP) OUT=build/final_checks/mbist tests/mbist/run.sh $(FINAL_SIMS)
 	OUT=build/final_checks/four_state bash tests/four_state/run.sh
-	DESIGN=fte_lane PLACED_DB=build/fte_lane_eco/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	DESIGN=fte_top PLACED_DB=$(TAPS)/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	DESIGN=fte_lane PLACED_DB=build/fte_lane_eco/final.odb PLACED_LEGAL=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	DESIGN=fte_top PLACED_DB=$(TAPS)/final.odb PLACED_LEGAL=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	$(MAKE) flat-timing
 
 # The kit's antenna deck on each final GDS, counting a diode or driver only

@@ -183,6 +183,27 @@ foreach blockage [$placed getBlockages] {
   }
 }
 
+# Outlines of the standard cells, fill included, for the keep-out count
+set cell_boxes {}
+foreach inst [$placed getInsts] {
+  if {![is_macro $inst]} {
+    set box [$inst getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+  }
+}
+
+# Standard cells overlapping a box of x0 y0 x1 y1
+proc cells_in {x0 y0 x1 y1} {
+  set names {}
+  foreach cell $::cell_boxes {
+    lassign $cell cx0 cy0 cx1 cy1 name
+    if {$cx0 < $x1 && $cx1 > $x0 && $cy0 < $y1 && $cy1 > $y0} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 foreach inst [$placed getInsts] {
   if {![is_macro $inst]} {
     continue
@@ -248,6 +269,45 @@ foreach inst [$placed getInsts] {
     }
     set depth [microns $placed $depth]
     report keep_out [format "%s %.1f um on the %s (pin) side" $name $depth $side] [expr {$depth >= $halo_minimum}]
+  }
+
+  # The keep-out itself must be free of cells: the plan's halo reaches
+  # halo_minimum from the pin edge and 2.4 um past the macro's sides. Only a
+  # legal placement is judged (PLACED_LEGAL set), since global placement
+  # lets cells overlap.
+  if {[info exists ::env(PLACED_LEGAL)]} {
+    check keep_out_cells {
+      set keep [expr {round($halo_minimum * [$placed getDbUnitsPerMicron])}]
+      set reach [expr {round(2.4 * [$placed getDbUnitsPerMicron])}]
+      set x0 [expr {[$box xMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set y0 [expr {[$box yMin] - $reach}]
+      set y1 [expr {[$box yMax] + $reach}]
+      switch $side {
+        south {set region [list $x0 [expr {[$box yMin] - $keep}] $x1 [$box yMin]]}
+        north {set region [list $x0 [$box yMax] $x1 [expr {[$box yMax] + $keep}]]}
+        west {set region [list [expr {[$box xMin] - $keep}] $y0 [$box xMin] $y1]}
+        east {set region [list [$box xMax] $y0 [expr {[$box xMax] + $keep}] $y1]}
+      }
+      set inside [cells_in {*}$region]
+      set detail [expr {[llength $inside] ? ", e.g. [join [lrange $inside 0 1] { }]" : ""}]
+      report keep_out_cells [format "%s %d cells in its keep-out%s" $name [llength $inside] $detail] \
+        [expr {![llength $inside]}]
+    }
+  }
+}
+
+# Every hard placement blockage of the floorplan, halos and channels
+# included, free of cells in a legal placement
+if {[info exists ::env(PLACED_LEGAL)]} {
+  check blockage_cells {
+    set inside {}
+    foreach blockage $blockages {
+      lappend inside {*}[cells_in {*}$blockage]
+    }
+    set detail [expr {[llength $inside] ? ", e.g. [join [lrange $inside 0 1] { }]" : ""}]
+    report blockage_cells [format "%d cells in %d placement blockages%s" [llength $inside] [llength $blockages] $detail] \
+      [expr {![llength $inside]}]
   }
 }
 
