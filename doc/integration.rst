@@ -11,15 +11,16 @@ and TAP) and three resets. The ports and their behaviour are specified in
 the interface specification, and the scan chains and TAP instructions in
 the test access notes.
 
-These notes describe release 1.7: the logic of release 1.5 (the
+These notes describe release 1.8: the logic of release 1.5 (the
 look-ahead divider of the peak search and the ring node's framing after
 ``ring_rst_n``) on the outline of release 1.6, laid out afresh with an
 antenna diode beside each gate that a net across an SRAM's or a lane's
-edge reaches, and with its twenty supply pin shapes at the north and south
-die edges (Supply taps at the die edge). Every figure below comes from the
-release 1.7 build (runs/release.rst), one ``make signoff`` from a clean
-checkout restarted in the same folder on commit 54f755d, and names the run
-of that build that produced it. All timing figures are on the
+edge reaches, the SRAMs' diodes past their halos, and with its twenty
+supply pin shapes at the north and south die edges (Supply taps at the die
+edge). Every figure below comes from the release 1.8 build
+(runs/release.rst), one ``make signoff`` from a clean checkout continued
+in the same folder on commit 5a4de25, and names the run of that build that
+produced it. All timing figures are on the
 kit's own views (cell Liberty revision 0.1.4), which the flow, both
 sign-off runs and flat timing read alike.
 
@@ -326,7 +327,7 @@ the lane's run in the same build reports.
      - 1,204.54 us to 1,304.69 us
      - both sign-off runs
    * - power, whole block, full load
-     - 200.2 mW
+     - 200.1 mW
      - top sign-off run
    * - power, one lane, full load
      - 36.1 mW
@@ -354,14 +355,14 @@ from the two runs' reports and scales the sum by 1.25.
    * - ``VDD``
      - 0.941%
      - 0.056%
-     - 0.997%
+     - 0.996%
      - 1.246%
      - met
    * - ``VSS``
      - 0.837%
-     - 0.038%
+     - 0.037%
      - 0.875%
-     - 1.094%
+     - 1.093%
      - met
 
 Each share comes from that level's sign-off run, and the sums from
@@ -386,39 +387,39 @@ Each lane builds its own tree from there. There is no clock output, and
      - run
    * - insertion, ``clk`` port to registers through the hierarchy
      - 5.1 ns
-     - 3.085 ns
-     - 1.282 ns
+     - 3.043 ns
+     - 1.257 ns
      - flat timing
    * - skew over all core registers and SRAM clock pins of both levels
      - 0.6 ns
-     - 0.567 ns
-     - 0.208 ns
+     - 0.471 ns
+     - 0.171 ns
      - flat timing
    * - spread of the top's own registers
      -
-     - 0.224 ns
-     - 0.093 ns
+     - 0.221 ns
+     - 0.090 ns
      - flat timing
    * - spread of each lane's own registers
      -
-     - 0.260 ns
-     - 0.125 ns
+     - 0.259 ns
+     - 0.127 ns
      - flat timing
    * - lane, mean arrival at its registers from its ``clk`` pin
      - 1.8 ns (budget)
-     - 1.691 ns
+     - 1.688 ns
      -
      - lane sign-off run
    * - lane, largest distance of a port register from that mean
      -
-     - 0.089 ns
+     - 0.084 ns
      -
      - lane sign-off run
 
 Flat timing (``tests/flat_timing``) runs across both levels on the kit's
 views, and its figures hold in every mode. At slow the lanes' registers and
-SRAM clock pins arrive at 2.52 to 2.79 ns and the top's at 2.86 to
-3.09 ns.
+SRAM clock pins arrive at 2.57 to 2.85 ns and the top's at 2.82 to
+3.04 ns.
 
 The chip's clock tree must treat the block's ``clk`` pin as a sink with the
 insertion given above. The port budgets below count from the registers'
@@ -627,7 +628,7 @@ them.
 Sign-off
 --------
 
-In the release 1.7 build both levels give SIGNOFF PASS. The lane's sign-off
+In the release 1.8 build both levels give SIGNOFF PASS. The lane's sign-off
 run (``signoff/fte_lane.toml``) gives SIGNOFF PASS with 29 checks, and the
 top's run on the supply-tap database (``signoff/fte_top_taps.toml``)
 SIGNOFF PASS with 31 checks, on the kit's own cell and SRAM views; both
@@ -635,14 +636,14 @@ pass with ``--release`` too. The top's run holds the cells, logic,
 outline, signal pins and every layer below TopMetal2 to those of the top
 before the supply-tap change. Flat timing across both levels meets setup,
 hold, skew and insertion in every mode at slow and fast. Setup is
-+0.047 ns at slow in the top's run, +0.043 ns flat, and +0.076 ns in the
-lane (``capture``, on ``scan_en``). Hold is +0.029 ns at fast and
-+0.079 ns at slow in the top's run, +0.029 ns flat and +0.038 ns in the
++0.038 ns at slow in the top's run, +0.035 ns flat, and +0.111 ns in the
+lane (``capture``, on ``scan_en``). Hold is +0.022 ns at fast and
++0.085 ns at slow in the top's run, +0.021 ns flat and +0.027 ns in the
 lane. A chip that adds its own derates or uncertainty on top of these
 should time the block flat. DRC of the handed-off GDS runs the kit's main
 and extra rules. The strict antenna check passes on both final GDS files.
-The SRAMs' keep-out on the pin side is 2.4 um, not the plan's 20 um,
-because their antenna diodes stand in the halo.
+The SRAMs' keep-out on the pin side is 20 um deep and free of cells at
+all seven SRAMs, as the plan sets it.
 
 What the sign-off leaves out:
 

@@ -1,5 +1,5 @@
-Antenna diodes at macro edges (release 1.7)
-===========================================
+Antenna diodes at macro edges (releases 1.7 and 1.8)
+====================================================
 
 The sign-off's antenna check is OpenROAD's ``check_antennas``, which reads
 an SRAM and a hardened lane from their LEF alone. A net that crosses an
@@ -43,8 +43,9 @@ Fix
 ``flow/common/diodes.tcl`` runs at both levels before global routing. It
 puts an ``sg13g2_antennanp`` beside each of these gates:
 
-* every SRAM input pin, in the first rows of the SRAM's halo under its
-  pins, which is cleared for them and then closed again behind them;
+* every SRAM input pin, in release 1.7 in the first rows of the SRAM's
+  halo under its pins, which is cleared for them and then closed again
+  behind them (since commit 48ca3ec past the halo, below);
 * every gate driven by an input port;
 * at the top, every lane input pin (2 um above it) and every top gate that
   a lane output drives, as release 1.6 did.
@@ -60,9 +61,10 @@ is near its edge. With the band, the nearest diode row ends 3.78 to
 5.96 um from an SRAM's pin edge in the lane.
 
 The step adds 729 diodes in the lane (622 at SRAM pins, farthest 13.5 um
-from its pin) and 1,625 at the top. The repair after the lane's global
-routing then adds 42 diodes, against 81 on the same database without the
-step.
+from its pin) and 1,625 at the top. In a trial of the step on the
+lane, the repair after global routing added 42 diodes, against 81 on the
+same database without the step; in the 1.7 build it added 76 in the lane
+and 91 at the top.
 
 Lane
 ----
@@ -127,9 +129,9 @@ through both ECO rounds at four threads. Legalisation moved cells by up to
    * - global route, setup at slow (estimates)
      - -0.541 ns
      - -0.121 ns
-   * - diodes from the repair after global routing
-     - 42
-     - 6
+   * - diodes from the repair after global routing (both passes)
+     - 76
+     - 70 (64 and 6)
    * - second ECO round, setup at slow, hold at fast
      - +0.337 ns, +0.027 ns
      - +0.394 ns, +0.019 ns
@@ -147,3 +149,29 @@ less an unused helper. A build of that commit at eight threads, from the
 same ``hold_capture.odb``, gives a lane ``final.odb`` byte-identical to the
 trial's, and its sign-off run gives SIGNOFF PASS, 29 checks, with setup
 +0.111 ns at slow (``capture``, on ``scan_en``) and hold +0.027 ns at fast.
+
+Release 1.8
+-----------
+
+The release build of commit 5a4de25 (runs/release.rst) lays both levels
+out with the diodes past the halo. The step adds 729 diodes in the lane and
+1,625 at the top, as in 1.7; the repair after the top's global routing adds
+65 (1.7: 91), and the lane's 70. The floorplan check on both final
+databases, which now also counts the cells inside each keep-out, passes at
+all seven SRAMs::
+
+    keep_out       u_xform.g_memory[0].u_memory.u_macro 20.0 um on the south (pin) side PASS
+    keep_out_cells u_xform.g_memory[0].u_memory.u_macro 0 cells in its keep-out         PASS
+    blockage_cells 0 cells in 7 placement blockages                                     PASS
+
+On release 1.7's final databases the same check fails on every SRAM, with
+224 to 728 cells in a lane SRAM's keep-out and 392 to 810 at the top, the
+first of them antenna diodes.
+
+The strict check passes at both levels. The lane has no item standing
+(KLayout 359 s on two threads). At the top, two gates at x = 2754.87 um
+stand at 200.88 from Metal3 up, 10 items (KLayout 1,350 s on four
+threads)::
+
+    stands  Ant.b_Metal3       ratio 200.88         at (2754.870, 1567.580) um
+    antenna_strict: PASS 0 failing, 10 standing within 1.1 times the limit, 31 rules, top cell fte_top

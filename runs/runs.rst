@@ -515,3 +515,21 @@ area after the stage, macros aside.
      - 0
      - 0
      - 658,206
+   * - lane 1.8, release build of the lane with the SRAM pin diodes past the halo, 5a4de25 (runs/release.rst)
+     - fte_lane, 74f7dcb, flow 48ca3ec
+     - second ECO round, SIGNOFF PASS (29), ``--release`` PASS (30); keep-out 20.0 um and no cell at all four SRAMs; strict antenna check PASS with none standing
+     - -0.121 (groute), +0.394 (flow's extraction), +0.111 (sign-off, ``capture`` on ``scan_en``)
+     -
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 290,783
+   * - release 1.8, release build of 5a4de25 (runs/release.rst)
+     - fte_top_taps, 74f7dcb, flow 48ca3ec
+     - routed, two ECO rounds (the third found nothing), band step, supply-tap ECO, SIGNOFF PASS (31 checks; ``--release`` 32), DRC with the extra rules clean; lane SIGNOFF PASS (29); every own check passes, keep-out 20.0 um and no cell at all seven SRAMs; strict antenna check PASS at both levels
+     - -0.122 (groute), -0.174 (detailed routing), +0.035 (first ECO round), +0.038 (sign-off)
+     - 0
+     - +0.022 (fast), +0.085 (slow)
+     - 0
+     - 0
+     - 656,720

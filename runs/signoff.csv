@@ -3,20 +3,20 @@ fte_lane,bench_cycles_per_column,1836
 fte_lane,bench_cycles_per_column_half_rate,1836
 fte_lane,bench_full_load_end_ns,1.30469e+06
 fte_lane,bench_full_load_start_ns,1.20454e+06
-fte_lane,cell_area_um2,291030
+fte_lane,cell_area_um2,290783
 fte_lane,core_area_um2,1.02657e+06
 fte_lane,die_area_um2,1.04376e+06
 fte_lane,excepted_endpoints,8762
 fte_lane,exceptions,9
-fte_lane,hold_slack_ns,0.038412
+fte_lane,hold_slack_ns,0.027352
 fte_lane,max_delays_ns,48.333
 fte_lane,multicycles,5
 fte_lane,period_ns,8.333
-fte_lane,power_mw,36.1005
-fte_lane,setup_slack_ns,0.07576
+fte_lane,power_mw,36.0936
+fte_lane,setup_slack_ns,0.111129
 fte_lane,synth_cells,17585
 fte_lane,timed_endpoints,21655
-fte_lane,wire_length_um,1.07193e+06
+fte_lane,wire_length_um,1.07786e+06
 fte_top,bench_cycles_per_column,1836
 fte_top,bench_cycles_per_column_half_rate,1836
 fte_top,bench_full_load_end_ns,1.30469e+06
@@ -38,17 +38,17 @@ fte_top_taps,bench_cycles_per_column,1836
 fte_top_taps,bench_cycles_per_column_half_rate,1836
 fte_top_taps,bench_full_load_end_ns,1.30469e+06
 fte_top_taps,bench_full_load_start_ns,1.20454e+06
-fte_top_taps,cell_area_um2,658206
+fte_top_taps,cell_area_um2,656720
 fte_top_taps,core_area_um2,5.6597e+06
 fte_top_taps,die_area_um2,5.69971e+06
-fte_top_taps,excepted_endpoints,25885
+fte_top_taps,excepted_endpoints,25881
 fte_top_taps,exceptions,23
-fte_top_taps,hold_slack_ns,0.028511
+fte_top_taps,hold_slack_ns,0.022275
 fte_top_taps,max_delays_ns,98.333
 fte_top_taps,multicycles,5
 fte_top_taps,period_ns,8.333
-fte_top_taps,power_mw,200.249
-fte_top_taps,setup_slack_ns,0.047423
+fte_top_taps,power_mw,200.123
+fte_top_taps,setup_slack_ns,0.038473
 fte_top_taps,synth_cells,39540
-fte_top_taps,timed_endpoints,59493
-fte_top_taps,wire_length_um,3.13854e+06
+fte_top_taps,timed_endpoints,59491
+fte_top_taps,wire_length_um,3.14977e+06
