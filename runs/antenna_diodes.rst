@@ -166,7 +166,12 @@ all seven SRAMs::
 
 On release 1.7's final databases the same check fails on every SRAM, with
 224 to 728 cells in a lane SRAM's keep-out and 392 to 810 at the top, the
-first of them antenna diodes.
+first of them antenna diodes. Its count of cells in the hard placement
+blockages passes there. On a copy of the 1.8 top's final database with one
+buffer moved into the channel blockage between lanes 0 and 1 (x = 814.08
+to 853.44 um), that count fails::
+
+    blockage_cells 1 cells in 7 placement blockages, e.g. rebuffer13777                 FAIL
 
 The strict check passes at both levels. The lane has no item standing
 (KLayout 359 s on two threads). At the top, two gates at x = 2754.87 um
